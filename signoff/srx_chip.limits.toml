@@ -93,3 +93,10 @@ min = 1000
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 640
+
+# OUTLINE
+# The south pad row fixes the die: 24 pads at an 82 um pitch and 320 um of
+# pad frame on each side, 2,608 um square. A 52% core fits inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 6801664
