@@ -156,7 +156,7 @@ handoff: $(FINISH_GDS)
 # whole sign-off run and the project's own checks. A failing check does not
 # stop the ones after it, and the target fails if any failed.
 SIGNOFF_OUT    = build/signoff/srx_chip
-PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck
+PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck shift-exceptions
 
 .PHONY: signoff
 signoff: handoff image-route

@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-.PHONY: xcheck gated-share power-ratios clock-tree utilization
+.PHONY: xcheck gated-share power-ratios clock-tree utilization shift-exceptions
 
 CHECKS_OUT ?= build/checks
 
@@ -45,3 +45,17 @@ utilization: $(PLACED)
 	  > $(CHECKS_OUT)/utilization/check_floorplan.log 2>&1; \
 	  grep -E '^(PASS|FAIL)  utilization ' $(CHECKS_OUT)/utilization/check_floorplan.log; \
 	  grep -q '^PASS  utilization ' $(CHECKS_OUT)/utilization/check_floorplan.log
+
+# SHIFT EXCEPTIONS
+# The hold false paths of the shift SDC's CROSSINGS section, each to be proved
+# deselected by test_mode and scan_en alone. The slow corner's Liberty files
+# give the cell functions, which are the same at every corner.
+SHIFT_SDC  = constraints/srx_chip.shift.sdc
+SHIFT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x16, \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+shift-exceptions:
+	SRX_PROOF_NETLIST=$(RESULTS)/6_final.v SRX_PROOF_SDC=$(SHIFT_SDC) SRX_PROOF_LIBS="$(strip $(SHIFT_LIBS))" \
+	  sta -no_splash -threads 1 -exit scripts/check_shift_exceptions.tcl

@@ -188,14 +188,40 @@ on a bad input.
    * - CI floorplan check
      - die, core, utilization, macros, pads, routing layers, power grid, and the four chains traced in the placed database
      - a placed database without stitched chains
+   * - ``make shift-exceptions``
+     - the pins of every hold false path in the CROSSINGS section of the shift SDC, each shown to be deselected with only test_mode and scan_en set
+     - the SCE pin of one SPI request register or of one receiver clock gate moved to a functional net, the exceptions in ``tests/cases/shift_exceptions/crossings.sdc`` (a lockup latch, a name that matches nothing, a false path through a pin), a missing netlist or Liberty file
+
+The hold false paths of the shift SDC lie inside one clock, so each one needs
+a proof. ``make shift-exceptions`` reads the final netlist into OpenSTA with
+the cells' Liberty files, lets the timer expand each exception's ``get_pins``
+list exactly as the SDC writes it, and sets case analysis on test_mode and
+scan_en alone. Every matched pin must be the D pin of a scan flop or the GATE
+pin of a clock gate (``sg13g2_slgcp_1``), and the constant propagation must
+hold that cell's SCE at 1 through the buffer trees. A scan flop then loads SCD,
+and the clock gate passes CLK whatever GATE does. Any other cell, an SCE that
+is not 1, a list that matches nothing or a command the check does not read
+fails it. The ``-from`` clock is not used, so the proof covers every path to
+the pin.
+
+On the R13 netlist (9f7a314) the first version of the receiver's exception
+matched 219 pins, of which 213 were proven (200 scan flop D pins and 13 clock
+gate GATE pins). The other six were the D inputs of five ``nor4`` gates and of
+the lockup latch after ``afe_gain[0]``. The gates are no timing endpoints, but
+the latch is one, and a chain stitched otherwise could have lost its shift hold
+check to the exception. The receiver's pattern now names the flops only
+(``u_core.u_afe_rx.*$_*_/D``), and on the same netlist all 272 pins of the
+three exceptions are proven. OpenROAD expands the three patterns on the routed
+database to the same pins as OpenSTA on the netlist.
 
 Reference model
 ---------------
 
 ``model/srx_model.py`` follows the plan's "Signal processing" and "Sample
 pipeline" sections sample by sample. ``model/gen_cases.py`` builds the pen
-signals and the scenarios and writes ``tests/cases/``. The files there are
-generated and carry a first comment line that says so. ``model/test_model.py``
+signals and the scenarios and writes the bench's cases in ``tests/cases/``,
+each with a first comment line that says so. The bad exceptions of the
+shift-exception check (``tests/cases/shift_exceptions``) are written by hand. ``model/test_model.py``
 checks the model's parts against values worked out by hand.
 
 The pen carriers are 37.5, 87.5, 137.5 and 187.5 kHz, one for each
