@@ -120,3 +120,60 @@ Each was settled in the specification before the RTL was written.
      - medium
      - The hold takes effect only between complete snapshots; STATUS.HOLD_ACTIVE tells the host when, and PROFILE_BURST changes at the same point.
      - bench ``profile``: hold set in mid-snapshot, contents against the model
+
+The floorplan was rearranged after R13 (see the plan, "Memory placement"):
+the lane memories moved to the corners, and the detector, the west column and
+the host column fill the core between them. A reviewer with no part in the
+change read only the requirements and the revised plan and worked the cases
+below through it. The first draft of the plan did not place the profile memory
+exactly, and the faults it allowed were settled in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The profile memory, put in the gap between the north lane memories, leaves 7 um to each of them and shuts the host region in, with two 7 um slots for its 161 or more nets.
+     - high
+     - The profile memory stands at the top edge of the detector's region, 320 um below the north lane memories, and the host region is the column above it.
+     - CI floorplan check: channels and pin faces; placed database of R14
+   * - 20
+     - The report FIFO (512 bits, about 32,500 um2 as scan flops) has no region, and the north gap alone cannot hold it with the register file.
+     - medium
+     - The report FIFO shares the detector's region. The host region is the whole column above the profile memory (242 by 541 um).
+     - region fills in the placement log of R14
+   * - 21
+     - The noise map covers the column above the receiver, so the sample bus to lanes 0 and 1 and the detector's nets to lanes 2 and 3 must go round it.
+     - medium
+     - No change. The nets go round the noise map's east end through the 560 um strip, which carries no region and takes their buffers. Each hop fits in the cycle with about 1 ns of buffered wire.
+     - placed and routed timing of R14
+   * - 22
+     - Host reads of the profile memory during the snapshot stream have no priority, and a port register behind the root gate would not load with RUN low.
+     - medium
+     - No change. The interface specification gives the host read priority with a one-cycle stall of the stream, and the profile port registers are on the always-on branch, not behind the root gate.
+     - bench ``profile``: reads during the ring pass and under hold; ``idle``: host reads with RUN low
+   * - 23
+     - A BIST run can start in mid-window, while a lane accesses its memory, and the memories' datasheet forbids an access in the cycle before and after BIST_EN changes.
+     - medium
+     - Not fixed. Every run overwrites the memories and bursts that overlap BIST have no winner, but a corrupted first or last BIST access could still report a false fail. The memory models do not check the rule, so no test shows it.
+     - none; listed as a known weakness in verification.rst
+   * - 24
+     - A lane tile depth of 313 um leaves the lane tiles emptier than the other regions when a tile's area is estimated from the synthesis table.
+     - low
+     - No change. The depth is computed from the cell areas at the floorplan, and the placed fills are 38% for the lane tiles and 37% to 39% elsewhere (afe_rx 33%).
+     - region fills in the placement log of R14
+   * - 25
+     - The always-on clock branch is not near the clock entry: the register file and SPI target in the north gap and every memory clock must keep their clock in idle.
+     - low
+     - The plan lists the always-on sinks, and their power is counted in the idle figures.
+     - power ratios of R14
+   * - 26
+     - The plan still ruled out six hypotheses by the old row layout.
+     - low
+     - The plan states that the corner arrangement holds exactly four lane memories.
+     - none needed

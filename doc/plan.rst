@@ -500,7 +500,7 @@ Die and core
 
 The platform's pad frame puts a 70 um bond pad and a 70 um seal-ring offset
 outside 180 um pad cells, so the pad row starts 320 um inside the die edge.
-Twenty-four pads at an 82 um pitch (2 um of I/O filler on each side of a pad)
+Twenty-four pads at an 82 um pitch (2 um of I/O filler between neighbours)
 need 1,968 um, so the die is 1,968 + 2 x 320 = 2,608 um square.
 
 The core is sized for 52% utilization, counted as standard cells and memories
@@ -510,33 +510,67 @@ square. It is centred in the die, which leaves 173 um between the core and the
 pad cells for the core ring and the pad connections. The die does not grow for
 the core.
 
-Memory rows
-~~~~~~~~~~~
+Memory placement
+~~~~~~~~~~~~~~~~
 
 The memories have every signal pin on one long edge on Metal2 and block Metal1
 to Metal4. They are placed R0 or MX only, so their Metal4 supply pins stay
 upright under the horizontal Metal5 straps, and every pin edge faces a logic
-band. Channels between memories are at least 40 um.
+region. Channels between memories are at least 40 um.
 
-- North row, pins down: lane 0 at the west edge, lane 1 at the east edge.
-- Middle row, pins up: lane 2 at the west edge, the noise map at the east edge.
-- South row, pins up: lane 3 at the west edge and the profile memory at the
-  east edge. The gap between them at the south edge holds the AFE receiver,
-  next to the ``afe_clk`` pad.
+The arrangement follows the data flow from the south pads to the north pads.
+Positions below are in the core's own coordinates, with the origin at its
+south-west corner:
 
-With five hypotheses the north row held lane 0, the profile memory and lane 1.
-At four, a 1,622 um core cannot fit 1,688 um of memories and channels in that
-row, so the profile memory takes the place of the fifth lane in the south row.
+- The four lane memories take the corners of the core with their pins towards
+  its middle. Lanes 0 and 1 are in the north (R0, pins down, y 1,402 to
+  1,622) and lanes 2 and 3 in the south (MX, pins up, y 0 to 220). Each lane
+  tile fills the space in front of its memory, 313 um deep including its read
+  strip.
+- The 251 um gap between the south lane memories holds the AFE receiver and
+  the clk_half registers, between the ``afe_data`` pads and ``afe_clk``. The
+  ``afe_conv_clk``, ``afe_run`` and ``afe_gain`` pads lie 400 to 750 um west of
+  it, in front of lane memory 2.
+- The noise map (MX, pins up, x 278 to 1,062, y 541 to 732) stands on the south
+  lane tiles. The detector and the report FIFO, which the detector fills, take
+  the core east of the west column, from the noise map's pins up to the north
+  lane tiles (y 756 to 1,081).
+- The profile memory (R0) stands inside the detector's region at its top
+  edge, centred under the gap between the north lane memories (y 962 to 1,081,
+  320 um below them), with its pins down into the detector that writes it.
+- The register file and the SPI target take the column above the profile
+  memory, from y 1,081 up through the gap between the north lane memories to
+  the core edge, under the SPI pads (242 by 541 um).
+- The west column (x 0 to 274, y 537 to 1,085) holds the slot loop, the BIST
+  and the clock and reset unit. It is next to the ``osc_clk`` pad, which keeps
+  the root of the clock tree and the BIST's path to the south memories short.
 
-The memories leave one passage between the upper and lower bands, the 152 um
-channel between lane 2 and the noise map, so each unit is placed in the band
-of the units it exchanges most nets with. The upper band, between the north and
-middle rows, takes two thirds of the height. It holds lanes 0 to 2, the
-detector and the report FIFO above the noise map's pins, the register file and
-SPI between the two north memories, and the slot loop, BIST and clock logic
-above lane 2. The lower band holds lane 3 and the AFE receiver. Every unit is
-kept in its place by a placement region, and the capture registers of the lane
-and noise memories by a strip of their own at the memory pins.
+The logic is spread over the whole core. The cells take about a third of the
+core that the memories leave free. The lane tiles' depth and the west column's
+width are set from the cell areas at the floorplan so that the lane tiles, the
+detector and the column are filled alike. At the first synthesis' areas, every
+region is 37% to 39% full after the repair buffers join it (afe_rx 33%).
+Global placement runs at a target density of 0.45, just above that fill, so no
+region leaves a large part empty. Two areas carry no region and take the
+sample bus registers, the clock tree and the repair buffers: the column above
+the receiver (251 by 320 um) and the strip east of the noise map (560 by
+191 um). The sample bus to lanes 0 and 1 and the detector's nets to lanes 2
+and 3 run round the noise map's east end through that strip. The floorplan
+check measures the largest square in the placed core that holds no logic cell
+outside the memories and their halos, which must stay under 300 um.
+
+Every unit is kept in its place by a placement region, and the capture
+registers of the lane and noise memories by a strip of their own at the memory
+pins. A cell that the resizer leaves across a region's edge is moved inside
+before detailed placement, because the legalizer otherwise places the whole
+region again from its corners (R09). A buffer that the resizer leaves on a
+memory joins the nearest region.
+
+The clock tree's always-on part still reaches every memory clock pin, the
+register file and SPI target in the north gap, the receiver's synchronizers in
+the south gap and the detector's host read port, in addition to the west
+column. It switches for the whole idle period and is counted in the power
+figures of runs/.
 
 Power grid
 ~~~~~~~~~~

@@ -305,6 +305,42 @@ foreach clock [all_clocks] {
   }
 }
 
+# TEST CLOCK LEG
+# In shift mode the mux passes osc_clk straight to the clk_half registers, and
+# that leg came 1.5 ns ahead of the divider's output (R13: port skew 1.25 ns
+# in shift). Delay cells on the mux's test input bring it to the divider's
+# arrival, so the registers see the same clock in both modes.
+set mux_test [get_pins u_core.u_clk_rst.u_half_mux.u_cell/A1]
+set mux_divider [get_pins u_core.u_clk_rst.u_half_mux.u_cell/A0]
+if { [llength $mux_test] != 1 || [llength $mux_divider] != 1 } {
+  utl::error FLW 991 "Clock balance finds no clk_half mux."
+}
+set mux_inst [sta::sta_to_db_inst [get_cells -of_objects $mux_test]]
+lassign [$mux_inst getLocation] x y
+set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+set start [get_property $mux_test arrival_max_rise]
+set test_cells 0
+while { $test_cells < 6 } {
+  set remaining [expr { [get_property $mux_divider arrival_max_rise] - [get_property $mux_test arrival_max_rise] }]
+  set cell ""
+  foreach candidate {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    if { [dict get $::balance_delay $candidate] <= $remaining + 0.05 } {
+      set cell $candidate
+      break
+    }
+  }
+  if { $cell eq "" } {
+    break
+  }
+  set name clock_balance_${::balance_inserted}
+  insert_buffer -buffer_cell $cell -load_pins $mux_test -location $location \
+    -buffer_name $name -net_name ${name}_net
+  incr ::balance_inserted
+  incr test_cells
+}
+utl::report [format "Clock balance: clk_half test leg from %.3f to %.3f ns, divider leg %.3f ns, %d cells" \
+  $start [get_property $mux_test arrival_max_rise] [get_property $mux_divider arrival_max_rise] $test_cells]
+
 set values [lsort -real [dict values [balance_arrivals $::balance_clock]]]
 utl::report [format "Clock balance: %d cells, clk_core registers now from %.3f to %.3f ns" \
   $::balance_inserted [lindex $values 0] [lindex $values end]]

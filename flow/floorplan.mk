@@ -41,12 +41,9 @@ export SRX_PADS_EAST = u_pad_vdd_east_0 u_pad_vss_east_0 u_pad_iovdd_east u_pad_
                        u_pad_vdd_east_1 u_pad_vss_east_1
 
 # MACROS AND REGIONS
-# The upper logic band takes this share of the height between the macro rows.
-# It holds three lanes, the detector, the host interface and the slot loop,
-# while the lower band holds one lane and the receiver.
-export SRX_UPPER_BAND_SHARE = 0.67
+# The read strips at the memory pins are sized for this density.
 export SRX_MACRO_HALO       = 4
-export SRX_REGION_DENSITY   = 0.55
+export SRX_REGION_DENSITY   = 0.40
 
 export MACRO_PLACEMENT_TCL  = flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = flow/regions.tcl

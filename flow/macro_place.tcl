@@ -21,39 +21,63 @@ proc place_sram { inst x y orient } {
 lassign [size_of $macros lane0] lane_width lane_height
 lassign [size_of $macros noise] noise_width noise_height
 lassign [size_of $macros profile] profile_width profile_height
+set halo [dbu $::env(SRX_MACRO_HALO)]
 
-# ROWS
-# Every macro has its pins on its bottom edge, so R0 faces them down and MX up.
+# LANE ROWS
+# The lane memories take the four corners, pins facing the core's middle: the
+# north pair R0, the south pair MX. The gap between the south pair is the
+# receiver's, next to the afe_clk pad, and the gap between the north pair the
+# host interface's, under the SPI pads.
 set north_y [expr { [$core yMax] - $lane_height }]
-set free_height [expr { [$core dy] - 3 * $lane_height }]
-set upper_band [expr { round($free_height * $::env(SRX_UPPER_BAND_SHARE)) }]
-set middle_top [snap [expr { $north_y - $upper_band }] [$core yMin] $row_height]
-set south_y [$core yMin]
+set south_top [expr { [$core yMin] + $lane_height }]
 set east_x [expr { [$core xMax] - $lane_width }]
-
-# NORTH ROW, PINS DOWN
 place_sram [dict get $macros lane0] [$core xMin] $north_y R0
 place_sram [dict get $macros lane1] $east_x $north_y R0
+place_sram [dict get $macros lane2] [$core xMin] [$core yMin] MX
+place_sram [dict get $macros lane3] $east_x [$core yMin] MX
 if { [dict exists $macros lane4] } {
-  set profile_x [snap [expr { ([$core xMin] + [$core xMax] - $profile_width) / 2 }] [$core xMin] $site_width]
-  place_sram [dict get $macros profile] $profile_x [expr { [$core yMax] - $profile_height }] R0
+  utl::error FLW 905 "A fifth lane has no place in the four-corner floorplan."
 }
 
-# MIDDLE ROW, PINS UP
-place_sram [dict get $macros lane2] [$core xMin] [expr { $middle_top - $lane_height }] MX
-place_sram [dict get $macros noise] [expr { [$core xMax] - $noise_width }] \
-  [expr { $middle_top - $noise_height }] MX
-
-# SOUTH ROW, PINS UP
-# With four hypotheses the profile macro takes the east place of the fifth
-# lane. A core sized for 52% at four lanes is too narrow for the profile
-# between the two north macros.
-place_sram [dict get $macros lane3] [$core xMin] $south_y MX
-if { [dict exists $macros lane4] } {
-  place_sram [dict get $macros lane4] $east_x $south_y MX
-} else {
-  place_sram [dict get $macros profile] [expr { [$core xMax] - $profile_width }] $south_y MX
+# LANE DEPTH AND NOISE MAP POSITION
+# The height between the lane rows holds, from south to north, the south lane
+# tiles, the noise map with the detector on its pins, and the north lane tiles.
+# West of the noise map and the detector, the slot loop, BIST and clock unit
+# take a column. The lane depth and the column's width are chosen so that the
+# lane tiles, the detector and the column are filled alike. Each depends on
+# the other, so a few rounds settle them.
+set lane_area [cell_area [cells_under {u_core.g_tile[0].}]]
+set detector_area [cell_area [cells_under {u_core.u_detector. u_core.u_report_fifo.}]]
+set column_area [cell_area [cells_under {u_core.u_slot_loop. u_core.u_mbist. u_core.u_clk_rst.}]]
+set band [expr { $north_y - $south_top - $noise_height - 6 * $halo }]
+set noise_x [snap [expr { ([$core xMin] + [$core xMax] - $noise_width) / 2 }] [$core xMin] $site_width]
+for { set round 0 } { $round < 4 } { incr round } {
+  set detector_width [expr { [$core xMax] - $noise_x }]
+  set lane_depth [expr { round($band * $lane_area * $detector_width \
+    / ($detector_area * $lane_width + 2.0 * $lane_area * $detector_width)) }]
+  set fill [expr { $lane_area / ([um $lane_depth] * [um $lane_width]) }]
+  set column_height [expr { $north_y - $south_top - 2 * $lane_depth - 2 * $halo }]
+  set column_width [dbu [expr { $column_area / $fill / [um $column_height] }]]
+  set noise_x [snap [expr { [$core xMin] + $column_width + $halo }] [$core xMin] $site_width]
 }
+utl::report [format "Lane tile depth %.1f um, west column %.1f um wide, %.0f%% fill" \
+  [um $lane_depth] [um $column_width] [expr { 100 * $fill }]]
+
+# NOISE MAP, PINS UP
+# The noise map stands on the south lane tiles at the west column's edge. Its
+# pins face the detector, which fills the core's width east of the column up
+# to the north lane tiles. East of the noise map a wide passage joins the two
+# halves of the core.
+set noise_y [expr { $south_top + 2 * $halo + $lane_depth }]
+place_sram [dict get $macros noise] $noise_x $noise_y MX
+
+# PROFILE MEMORY, PINS DOWN
+# The profile memory stands in the detector's region under the gap between
+# the north lane macros, pins down into the detector that writes it. The
+# host interface, which reads it, is above it in the gap.
+set detector_top [expr { $north_y - 2 * $halo - $lane_depth }]
+set profile_x [snap [expr { ([$core xMin] + [$core xMax] - $profile_width) / 2 }] [$core xMin] $site_width]
+place_sram [dict get $macros profile] $profile_x [expr { $detector_top - $profile_height }] R0
 
 # CHANNELS
 # Two macros side by side must leave a channel for routing. Channels under

@@ -1,8 +1,10 @@
 # GLOBAL PLACEMENT
 # Timing-driven placement stays off, the setting under which scan insertion in
-# the flow is known to work on this kit. PLACE_DENSITY must stay above the fill
-# of the placement regions.
-export PLACE_DENSITY          = 0.65
+# the flow is known to work on this kit. The regions are sized to about 40%
+# fill, and the density is kept just above it so that every region is used
+# evenly. At 0.65 the cells gathered in the half of each region nearest its
+# pins and left empty squares of 360 um.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 0
 
 # The routability mode inflated cells for a congestion that global routing
@@ -19,7 +21,8 @@ export PRE_GLOBAL_PLACE_TCL  = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/read_capture.tcl
 
 # DETAILED PLACEMENT
-export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/detail_place_check.tcl
 
 # ELECTRICAL MARGINS
 # Sign-off extracts up to 12% more capacitance than the flow estimates, and

@@ -65,15 +65,46 @@ proc make_region { name prefixes cells x_low x_high edge direction } {
   return [expr { $direction > 0 ? $y_high : $y_low }]
 }
 
-# A region for the cells of the named units that no other region holds.
-proc add_region { name prefixes x_low x_high edge direction } {
+# An exclusive region over a given box, its sides moved inward onto the site
+# grid and its top and bottom onto whole rows.
+proc make_box_region { name prefixes x_low y_low x_high y_high } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set x_low [expr { [$core xMin] + int(ceil(double($x_low - [$core xMin]) / $site_width)) * $site_width }]
+  set x_high [expr { [$core xMin] + int(floor(double($x_high - [$core xMin]) / $site_width)) * $site_width }]
+  set y_low [expr { [$core yMin] + int(ceil(double($y_low - [$core yMin]) / $row_height)) * $row_height }]
+  set y_high [expr { [$core yMin] + int(floor(double($y_high - [$core yMin]) / $row_height)) * $row_height }]
   set cells {}
   foreach inst [cells_under $prefixes] {
     if { [$inst getGroup] eq "NULL" } {
       lappend cells $inst
     }
   }
-  return [make_region $name $prefixes $cells $x_low $x_high $edge $direction]
+  if { [llength $cells] == 0 } {
+    utl::error FLW 922 "Region $name has no cells."
+  }
+  foreach other [$block getRegions] {
+    foreach box [$other getBoundaries] {
+      if { [$box xMin] < $x_high && $x_low < [$box xMax] && [$box yMin] < $y_high && $y_low < [$box yMax] } {
+        utl::error FLW 923 "Region $name overlaps region [$other getName]."
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  odb::dbStringProperty_create $region prefixes $prefixes
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set area [cell_area $cells]
+  utl::report [format "Region %-8s %5d cells %9.0f um2 %8.2f %8.2f %8.2f %8.2f, %.0f%% full" $name [llength $cells] \
+    $area [um $x_low] [um $y_low] [um $x_high] [um $y_high] \
+    [expr { 100 * $area / ([um [expr { $x_high - $x_low }]] * [um [expr { $y_high - $y_low }]]) }]]
 }
 
 # READ CAPTURE
@@ -95,38 +126,44 @@ proc add_read_strip { name inst halo } {
 }
 
 # LANE TILES
-# Each tile sits in front of its accumulator macro, beyond the read strip.
+# Each tile fills the space in front of its accumulator macro, beyond the read
+# strip, up to the noise map in the south and to the detector in the north.
+set noise_box [[dict get $macros noise] getBBox]
+set profile_box [[dict get $macros profile] getBBox]
+set detector_top [$profile_box yMax]
 for { set lane 0 } { [dict exists $macros lane$lane] } { incr lane } {
   set inst [dict get $macros lane$lane]
   set box [$inst getBBox]
   set edge [add_read_strip lane${lane}_read $inst $halo]
-  set direction [expr { [$inst getOrient] eq "R0" ? -1 : 1 }]
-  add_region lane$lane [list "u_core.g_tile\[$lane\]."] [$box xMin] [$box xMax] $edge $direction
+  if { [$inst getOrient] eq "R0" } {
+    make_box_region lane$lane [list "u_core.g_tile\[$lane\]."] [$box xMin] [expr { $detector_top + $halo }] \
+      [$box xMax] $edge
+  } else {
+    make_box_region lane$lane [list "u_core.g_tile\[$lane\]."] [$box xMin] $edge \
+      [$box xMax] [expr { [$noise_box yMin] - $halo }]
+  }
 }
 
 # DETECTOR
-# The detector stands above the noise map's pins. The report FIFO, which the
-# detector fills, shares its region.
-set inst [dict get $macros noise]
-set box [$inst getBBox]
-set edge [add_read_strip noise_read $inst $halo]
-add_region detector {u_core.u_detector. u_core.u_report_fifo.} [$box xMin] [$box xMax] $edge 1
+# The detector stands on the noise map's pins and reaches east to the core
+# edge, up to the north lane tiles, around the profile memory. The report
+# FIFO, which the detector fills, shares its region.
+set edge [add_read_strip noise_read [dict get $macros noise] $halo]
+make_box_region detector {u_core.u_detector. u_core.u_report_fifo.} [$noise_box xMin] $edge [$core xMax] $detector_top
 
 # HOST INTERFACE
-# Register file and SPI target hang from the north edge between the two north
-# macros, next to the SPI pads.
+# Register file and SPI target take the gap between the two north macros, down
+# to the profile memory, under the SPI pads.
 set west_box [[dict get $macros lane0] getBBox]
 set east_box [[dict get $macros lane1] getBBox]
-add_region host {u_core.u_regfile. u_core.u_spi.} \
-  [expr { [$west_box xMax] + $halo }] [expr { [$east_box xMin] - $halo }] [$core yMax] -1
+make_box_region host {u_core.u_regfile. u_core.u_spi.} [expr { [$west_box xMax] + $halo }] \
+  $detector_top [expr { [$east_box xMin] - $halo }] [$core yMax]
 
 # AFE RECEIVER
-# The receiver fills the middle of the south row, between the places of the
-# south macros and next to afe_clk.
+# The receiver fills the gap between the south macros, next to afe_clk.
 # The half-rate divider, its test mux and reset synchronizer join the
-# receiver, which holds every clk_half register and faces the afe_conv_clk pad.
-# In the slot region the divider's output ran 780 um to the mux and its slew
-# reached 1.5 ns.
+# receiver, which holds every clk_half register. In the old slot region the
+# divider's output ran 780 um to the mux and its slew reached 1.5 ns.
 set divider [[ord::get_db_block] findInst {u_core.u_clk_rst.half_div$_DFF_PN0_}]
 if { $divider eq "NULL" } {
   utl::error FLW 932 "The half-rate divider flop is missing."
@@ -138,18 +175,15 @@ foreach iterm $feedback {
     lappend half_clock_prefixes [plain_name [$iterm getInst]]
   }
 }
-
-set gap_west [expr { [[[dict get $macros lane3] getBBox] xMax] + $halo }]
-set gap_east [expr { [$core xMin] + [$core xMax] - $gap_west }]
-add_region afe_rx [list u_core.u_afe_rx. {*}$half_clock_prefixes] $gap_west $gap_east [$core yMin] 1
+set south_west [[dict get $macros lane2] getBBox]
+set south_east [[dict get $macros lane3] getBBox]
+make_box_region afe_rx [list u_core.u_afe_rx. {*}$half_clock_prefixes] [expr { [$south_west xMax] + $halo }] \
+  [$core yMin] [expr { [$south_east xMin] - $halo }] [$south_west yMax]
 
 # SLOT LOOP, BIST AND CLOCKS
-# The slot loop exchanges some 200 nets with the register file and the three
-# lanes north of the central channel, and only the FIFO outputs with the
-# receiver. It therefore stands on the lane region of the west middle macro,
-# with the memory BIST, which reads four of its six memories north of the
-# channel, and the clock and reset unit. The channel is left to the nets that
-# must cross it.
-set lane_box [lindex [[[ord::get_db_block] findRegion lane2] getBoundaries] 0]
-add_region slot {u_core.u_slot_loop. u_core.u_mbist. u_core.u_clk_rst.} \
-  [$lane_box xMin] [$lane_box xMax] [$lane_box yMax] 1
+# The slot loop, the memory BIST and the clock and reset unit take the passage
+# west of the noise map and the detector. It lies between the lanes that the
+# slot loop and the BIST reach and next to the osc_clk pad, which keeps the
+# always-on clock branch short.
+make_box_region slot {u_core.u_slot_loop. u_core.u_mbist. u_core.u_clk_rst.} [$core xMin] \
+  [expr { [$noise_box yMin] - $halo }] [expr { [$noise_box xMin] - $halo }] [expr { $detector_top + $halo }]

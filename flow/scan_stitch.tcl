@@ -184,16 +184,118 @@ foreach entry $keyed {
   lappend order {*}[serpentine [dict get $groups [lindex $entry 0]]]
 }
 
-# FOUR CHAINS
-# A unit goes to the chain in whose quarter its middle falls.
-set total [llength $flops]
-set chains [list {} {} {} {}]
-set count 0
-foreach unit $order {
-  set chain [expr { min(3, int(($count + 0.5 * [llength $unit]) * 4 / $total)) }]
-  lset chains $chain [concat [lindex $chains $chain] $unit]
-  incr count [llength $unit]
+# CHAIN HEADS
+# scan_in is timed against clk_core in functional mode, so the first flop of
+# each chain is a port register, and the port skew limit binds their clock
+# arrivals. Heads picked by location across the die were 0.58 ns apart (R13).
+# The chains that start on clk_core therefore start on bits of one register
+# next to the scan_in pads, which share a clock branch.
+set pad_x 0
+set pad_y 0
+for { set index 0 } { $index < 4 } { incr index } {
+  lassign [[$block findInst u_pad_scan_in_$index] getLocation] x y
+  set pad_x [expr { $pad_x + $x / 4.0 }]
+  set pad_y [expr { $pad_y + $y / 4.0 }]
 }
+# The scan wire from a head to the rest of its chain is long, so only
+# registers whose bits drive one or two loads qualify. A select register with a
+# wide fanout lost 0.5 ns of placed slack as a head.
+set vectors [dict create]
+foreach unit [dict get $groups {clk_core rise}] {
+  if { [llength $unit] != 1 || ![regexp {^(.*)\[\d+\]\$[^.]*$} [plain_name $unit] -> base] } {
+    continue
+  }
+  set output [[lindex $unit 0] findITerm Q]
+  if { [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] <= 3 } {
+    dict lappend vectors $base $unit
+  }
+}
+set best ""
+dict for {base bits} $vectors {
+  if { [llength $bits] < 4 } {
+    continue
+  }
+  set distance 0
+  foreach bit $bits {
+    lassign [$bit getLocation] x y
+    set distance [expr { $distance + (abs($x - $pad_x) + abs($y - $pad_y)) / [llength $bits] }]
+  }
+  if { $best eq "" || $distance < $best_distance } {
+    set best $base
+    set best_distance $distance
+  }
+}
+if { $best eq "" } {
+  utl::error FLW 981 "No clk_core register of four bits is left to start the chains."
+}
+set keyed {}
+foreach bit [dict get $vectors $best] {
+  lassign [$bit getLocation] x y
+  lappend keyed [list $bit [expr { abs($x - $pad_x) + abs($y - $pad_y) }]]
+}
+set heads [lmap entry [lrange [lsort -real -index 1 $keyed] 0 3] { lindex $entry 0 }]
+
+# FOUR CHAINS
+# A unit goes to the chain in whose share of the order its middle falls. A
+# chain that starts on clk_core takes a head and one unit less from the order,
+# and the shares are settled again until the heads stay put.
+set total [llength $flops]
+proc split_chains { units heads_taken total } {
+  set bounds {}
+  set sum 0
+  foreach taken [lrange $heads_taken 0 2] {
+    set sum [expr { $sum + $total / 4.0 - $taken }]
+    lappend bounds $sum
+  }
+  set chains [list {} {} {} {}]
+  set count 0
+  foreach unit $units {
+    set middle [expr { $count + 0.5 * [llength $unit] }]
+    set chain 0
+    foreach bound $bounds {
+      if { $middle >= $bound } {
+        incr chain
+      }
+    }
+    lset chains $chain [concat [lindex $chains $chain] $unit]
+    incr count [llength $unit]
+  }
+  return $chains
+}
+proc without { units removed } {
+  set kept {}
+  foreach unit $units {
+    if { [llength $unit] != 1 || $unit ni $removed } {
+      lappend kept $unit
+    }
+  }
+  return $kept
+}
+set heads_taken {0 1 1 1}
+for { set round 0 } { $round < 4 } { incr round } {
+  set used [tcl::mathop::+ {*}$heads_taken]
+  set chains [split_chains [without $order [lrange $heads 0 [expr { $used - 1 }]]] $heads_taken $total]
+  set taken {}
+  foreach chain $chains {
+    lappend taken [expr { [llength $chain] > 0 && [dict get $domain [lindex $chain 0]] eq {clk_core rise} }]
+  }
+  if { $taken eq $heads_taken } {
+    break
+  }
+  set heads_taken $taken
+}
+if { $taken ne $heads_taken } {
+  utl::error FLW 982 "The chain heads do not settle."
+}
+set used 0
+for { set index 0 } { $index < 4 } { incr index } {
+  if { [lindex $heads_taken $index] } {
+    lset chains $index [concat [list [lindex $heads $used]] [lindex $chains $index]]
+    incr used
+  }
+}
+set count $total
+utl::report "Scan chain heads: $used bits of $best"
 
 set seen [dict create]
 foreach chain $chains {

@@ -49,9 +49,14 @@ SUPPLY_MASTERS = {
     "IOVDD": "sg13g2_IOPadIOVdd",
     "IOVSS": "sg13g2_IOPadIOVss",
 }
+# Logic must spread over the core: no empty square wider than this outside the
+# macros, their halos and the channel blockages.
+MAX_EMPTY_SQUARE_UM = 300.0
+EMPTY_BIN_UM = 10.0
 SCAN_CHAINS = 4
 SCAN_BALANCE = 2
 LOCKUP_MASTER = "sg13g2_dllrq_1"
+CHAIN_BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 OUTPUTS = ("afe_conv_clk", "afe_run", "afe_gain", "spi_miso", "irq_n", "scan_out", "bist_done", "bist_fail")
 
 failures = []
@@ -160,6 +165,55 @@ def check_macros(block, dbu, core):
                 check(y_gap >= MIN_CHANNEL_UM, f"channel {y_gap:.1f} um between {first} and {second}")
 
 
+def check_empty_area(block, dbu, core, settings):
+    columns = int((core[2] - core[0]) // EMPTY_BIN_UM)
+    rows = int((core[3] - core[1]) // EMPTY_BIN_UM)
+    used = [[False] * columns for _ in range(rows)]
+    halo = float(settings["SRX_MACRO_HALO"])
+
+    def mark(box, grow):
+        first_column = max(0, int((box[0] - grow - core[0]) // EMPTY_BIN_UM))
+        last_column = min(columns - 1, int((box[2] + grow - core[0]) // EMPTY_BIN_UM))
+        first_row = max(0, int((box[1] - grow - core[1]) // EMPTY_BIN_UM))
+        last_row = min(rows - 1, int((box[3] + grow - core[1]) // EMPTY_BIN_UM))
+        for row in range(first_row, last_row + 1):
+            for column in range(first_column, last_column + 1):
+                used[row][column] = True
+
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            mark(box_um(inst.getBBox(), dbu), halo)
+        elif master.isCore() and not master.isFiller() and inst.isPlaced():
+            mark(box_um(inst.getBBox(), dbu), 0.0)
+            cells += 1
+    for blockage in block.getBlockages():
+        mark(box_um(blockage.getBBox(), dbu), 0.0)
+    if cells == 0:
+        check(False, "placed standard cells exist for the empty-area measure")
+        return
+
+    # Largest square of empty bins, by the usual dynamic programme over the grid.
+    side = [[0] * columns for _ in range(rows)]
+    best = (0, 0, 0)
+    for row in range(rows):
+        for column in range(columns):
+            if used[row][column]:
+                continue
+            if row == 0 or column == 0:
+                side[row][column] = 1
+            else:
+                side[row][column] = 1 + min(side[row - 1][column], side[row][column - 1], side[row - 1][column - 1])
+            if side[row][column] > best[0]:
+                best = (side[row][column], row, column)
+    size = best[0] * EMPTY_BIN_UM
+    x_low = core[0] + (best[2] - best[0] + 1) * EMPTY_BIN_UM
+    y_low = core[1] + (best[1] - best[0] + 1) * EMPTY_BIN_UM
+    check(size <= MAX_EMPTY_SQUARE_UM,
+          f"largest empty square {size:.0f} um at ({x_low:.0f}, {y_low:.0f}), limit {MAX_EMPTY_SQUARE_UM:.0f} um")
+
+
 def pad_instance(entry, side, counts, seen):
     if entry in SUPPLY_MASTERS:
         index = seen.get(entry, 0)
@@ -254,8 +308,9 @@ def check_power_grid(block, dbu):
                       f"{plain(inst.getName())} {pin} on {expected}")
 
 
-def scan_step(net):
-    """The one scan flop or lockup latch that a chain net feeds, or the scan_out pad."""
+def scan_step(net, depth=0):
+    """The scan flop or lockup latch that a chain net feeds, or the scan_out pad,
+    looking through the buffers that repair puts on long chain nets."""
     steps = []
     for iterm in net.getITerms():
         inst = iterm.getInst()
@@ -263,6 +318,10 @@ def scan_step(net):
         master = inst.getMaster().getName()
         if pin == "SCD" or (pin == "D" and master == LOCKUP_MASTER) or (pin == "c2p" and "scan_out" in inst.getName()):
             steps.append(iterm)
+        elif pin == "A" and CHAIN_BUFFER.match(master) and depth < 8:
+            output = inst.findITerm("X")
+            if output is not None and output.getNet() is not None:
+                steps.extend(scan_step(output.getNet(), depth + 1))
     return steps
 
 
@@ -317,6 +376,7 @@ def main():
     core = check_die_and_core(block, dbu)
     check_utilization(block, dbu, core)
     check_macros(block, dbu, core)
+    check_empty_area(block, dbu, core, settings)
     check_pads(block, dbu)
     check_routing(block, settings)
     check_power_grid(block, dbu)
