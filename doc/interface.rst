@@ -140,6 +140,14 @@ plan, section "Sample pipeline"). A word written while the FIFO is full is
 dropped, ``ERRORS.OVERFLOW`` counts and the burst is flagged invalid. At the
 specified clock rates the FIFO never fills.
 
+While ``CTRL.AFE_RUN`` is 0 the receiver's clock is gated, so ``afe_data``,
+``afe_valid`` and ``afe_frame`` are ignored whatever ``afe_clk`` does. After
+AFE_RUN is set, words are discarded until the first word with ``afe_frame``
+high, which becomes electrode 0, as after a reset of the receiver. AFE_RUN at 0
+holds the receiver's clk_afe side in reset in the same way as AFE_RESET, so
+both FIFO pointers clear, words still in the FIFO are lost and a burst in
+progress is flagged invalid.
+
 The AFE outputs ``afe_run`` and ``afe_gain`` change only on the rising edge of
 ``afe_conv_clk``. ``afe_conv_clk`` runs whenever ``osc_clk`` runs and the core
 is out of reset.
@@ -411,6 +419,8 @@ Where requests meet
      - the bit stays set
    * - ``CTRL.AFE_RESET`` during traffic
      - both FIFO pointers clear, the burst in progress is flagged invalid, and reception restarts at the next ``afe_frame`` after the release
+   * - ``CTRL.AFE_RUN`` cleared during traffic
+     - as ``CTRL.AFE_RESET``, with reception restarting at the next ``afe_frame`` after AFE_RUN is set again
 
 Profile snapshot
 ----------------
@@ -438,14 +448,14 @@ Resets
      - After release
    * - ``rst_n``
      - everything
-     - registers at reset values, noise map initialised, receiver waits for ``afe_frame``
+     - registers at reset values, noise map initialised, receiver held until AFE_RUN is set and then waiting for ``afe_frame``
    * - clk_core synchronizer (two cycles after ``rst_n`` rises)
      - registers, datapath, BIST, SPI core side
      - SPI accepted from the next transfer
    * - clk_half synchronizer
      - AFE output registers
      - ``afe_run`` and ``afe_gain`` low until the first clk_half edge after release
-   * - clk_afe synchronizer, or ``CTRL.AFE_RESET``
+   * - clk_afe synchronizer, ``CTRL.AFE_RESET``, or ``CTRL.AFE_RUN`` at 0
      - receiver write side and both FIFO pointers
      - reception restarts at the next ``afe_frame``; the interrupted burst is flagged invalid
    * - ``CTRL.DP_RESET``

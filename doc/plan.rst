@@ -25,11 +25,11 @@ Units
    * - AFE receiver
      - ``afe_rx``
      - clk_afe, clk_core
-     - input capture, eight-word asynchronous FIFO with Gray pointers, electrode counter, marker checks
+     - input capture behind a clock gate that AFE_RUN shuts, eight-word asynchronous FIFO with Gray pointers, electrode counter, marker checks
    * - Sample broadcast
      - ``sample_bcast``
      - clk_core
-     - two register stages from the receiver to the lane tiles
+     - two register stages from the receiver to the lane tiles, the second holding the sample once per lane
    * - NCO bank
      - ``nco`` (one per hypothesis)
      - clk_core
@@ -261,10 +261,11 @@ last ring-window sample. The detector does most of its work while the ring
 window is still open.
 
 1. Tip pass, from the end of the tip window. The noise map streams one word per
-   cycle, three per electrode, 384 cycles. Port A of the lane memories is read
-   only in cycles in which no lane reads (never in phase 0 of a sample in a
-   window), one electrode per three cycles, and each slice holds its tip word
-   until the noise words arrive. Each slice sums its score.
+   cycle, three per electrode, 384 cycles. The cycles of a pair with no enabled
+   hypothesis are kept, but the memory is not enabled in them. Port A of the
+   lane memories is read only in cycles in which no lane reads (never in phase 0
+   of a sample in a window), one electrode per three cycles, and each slice
+   holds its tip word until the noise words arrive. Each slice sums its score.
 2. Winner select at the end of the tip pass, then the slot loop decision. The
    winner's tip entries are read again, one per free cycle, into the peak
    tracker and the profile snapshot.
@@ -377,6 +378,26 @@ Clocks
 Clock gating has three levels: a root gate over the datapath, one gate per
 hypothesis and gates per register group. Memory clocks and the always-on
 control branch off ahead of the root gate.
+
+Register groups load only when their value can change, so that their inferred
+gates stay shut in idle and in the quiet parts of a burst. Pipelines of
+single-cycle pulses (sample tags, the early and late pipes, the detector's read
+pipes, the host's request pulses) load while a pulse is in flight. The BIST
+sequencer and its port and compare registers load while BIST runs, the
+interrupt registers when one of their inputs moves, and the capture registers of
+the noise and profile memories when a read returns. The burst timer is cleared
+once when RUN falls, and the profile write data is loaded for a write only.
+What stays on the ungated clk_core branch is the synchronizers, the reset
+logic, the clk_half divider, the receiver's read side and a few single flops.
+
+The receiver's write side has a gate of its own on clk_afe, enabled by the
+write side's reset synchronizer. AFE_RUN low holds that side in reset as
+AFE_RESET does, so the AFE's return clock costs nothing in idle whatever the
+AFE does with it.
+
+Each lane tile takes its samples from its own copy of the second broadcast
+stage, which loads only while the tile's hypothesis is enabled in the burst. In
+locked mode the sample bus to the gated tiles therefore stands still.
 
 The tree builder balances each gated net on its own and takes a gate's clock
 pin for a sink, so the always-on registers and the group gates on clk_core

@@ -2,6 +2,7 @@
 module afe_rx (
   input  logic        afe_clk,
   input  logic        rst_afe_n,
+  input  logic        test_mode,
   input  logic [11:0] afe_data,
   input  logic        afe_valid,
   input  logic        afe_frame,
@@ -34,6 +35,7 @@ module afe_rx (
   logic [12:0] fifo_mem [DEPTH];  // {frame, data}
 
   // WRITE SIDE
+  logic        clk_rx;           // afe_clk, stopped while the write side is in reset
   logic [11:0] in_data;
   logic        in_valid;
   logic        in_frame;
@@ -68,8 +70,18 @@ module afe_rx (
   logic        overflow_seen;
   logic [3:0]  linger_count;
 
+  // WRITE-SIDE CLOCK
+  // The gate follows the write side's reset, which AFE_RUN low also holds. Its enable falls
+  // asynchronously, which the gate's latch turns into a clean stop.
+  icg u_clock_gate (
+    .clk     (afe_clk),
+    .en      (rst_afe_n),
+    .test_en (test_mode),
+    .gclk    (clk_rx)
+  );
+
   // INPUT CAPTURE
-  always_ff @(posedge afe_clk or negedge rst_afe_n) begin
+  always_ff @(posedge clk_rx or negedge rst_afe_n) begin
     if (!rst_afe_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -77,7 +89,7 @@ module afe_rx (
     end
   end
 
-  always_ff @(posedge afe_clk) begin
+  always_ff @(posedge clk_rx) begin
     in_data  <= afe_data;
     in_frame <= afe_frame;
   end
@@ -87,7 +99,7 @@ module afe_rx (
   // write side has seen its release, because the AFE clock can stop during a core-side reset and leave a stale
   // write pointer that would replay old words.
   sync2 u_core_up (
-    .clk   (afe_clk),
+    .clk   (clk_rx),
     .rst_n (rst_n),
     .d     (1'b1),
     .q     (core_up)
@@ -113,7 +125,7 @@ module afe_rx (
   // POINTER SYNCHRONIZERS
   for (genvar b = 0; b < 4; b++) begin : g_ptr_sync
     sync2 u_rd_sync (
-      .clk   (afe_clk),
+      .clk   (clk_rx),
       .rst_n (rst_afe_n),
       .d     (rd_gray[b]),
       .q     (rd_gray_afe[b])
@@ -132,7 +144,7 @@ module afe_rx (
   assign wr_request = core_up & in_valid & (in_frame | wr_framed);
   assign wr_push    = wr_request & ~fifo_full;
 
-  always_ff @(posedge afe_clk or negedge rst_afe_n) begin
+  always_ff @(posedge clk_rx or negedge rst_afe_n) begin
     if (!rst_afe_n) begin
       wr_framed       <= 1'b0;
       wr_bin          <= 4'd0;
@@ -156,7 +168,7 @@ module afe_rx (
     end
   end
 
-  always_ff @(posedge afe_clk) begin
+  always_ff @(posedge clk_rx) begin
     if (wr_push) begin
       fifo_mem[wr_bin[2:0]] <= {in_frame, in_data};
     end
@@ -175,9 +187,12 @@ module afe_rx (
       rd_gray <= 4'd0;
       popped <= 1'b0;
     end else if (!rd_run) begin
-      rd_bin <= 4'd0;
-      rd_gray <= 4'd0;
-      popped <= 1'b0;
+      // Cleared once, so that the pointer's clock gate stays shut while the AFE is stopped.
+      if (rd_bin != 4'd0 || popped) begin
+        rd_bin <= 4'd0;
+        rd_gray <= 4'd0;
+        popped <= 1'b0;
+      end
     end else begin
       popped <= rd_pop;
       if (rd_pop) begin
@@ -200,8 +215,10 @@ module afe_rx (
       smp_restart <= 1'b0;
       err_frame   <= 1'b0;
     end else if (!rd_run) begin
-      hunting     <= 1'b1;
-      elec_count  <= 7'd0;
+      if (!hunting || elec_count != 7'd0) begin
+        hunting    <= 1'b1;
+        elec_count <= 7'd0;
+      end
       smp_valid   <= 1'b0;
       smp_restart <= 1'b0;
       err_frame   <= 1'b0;

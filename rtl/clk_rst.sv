@@ -7,6 +7,7 @@ module clk_rst #(
   input  logic               test_mode,
   input  logic               dp_reset,
   input  logic               afe_reset,
+  input  logic               afe_run,
   input  logic               afe_clk,
   input  logic               root_en,
   input  logic [NUM_HYP-1:0] hyp_gate_en,
@@ -70,16 +71,17 @@ module clk_rst #(
   );
 
   // AFE RESET
-  // Both soft resets are merged in a register first to keep glitches off the asynchronous clear.
-  // Test mode masks that register because it shifts with the scan chain.
+  // The soft resets and a stopped AFE are merged in a register first to keep glitches off the
+  // asynchronous clear. It resets high, as AFE_RUN resets low. Test mode masks that register
+  // because it shifts with the scan chain.
   logic afe_hold;
   logic afe_clear_n;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      afe_hold <= 1'b0;
+      afe_hold <= 1'b1;
     end else begin
-      afe_hold <= afe_reset | dp_reset;
+      afe_hold <= afe_reset | dp_reset | ~afe_run;
     end
   end
 

@@ -441,9 +441,6 @@ module detector #(
       lane_elec    <= 8'd0;
       lane_limit   <= 8'd0;
       period_count <= 2'd0;
-      load_pipe[0] <= '0;
-      load_pipe[1] <= '0;
-      winner_pipe  <= 6'd0;
     end else begin
       read_mask <= read_mask_next;
       if (step_next != step) begin
@@ -454,24 +451,35 @@ module detector #(
         if (read_issue) begin
           lane_elec <= lane_elec + 8'd1;
         end
-        if ((step == TIP) ? (period_count == 2'd2) : (period_count == 2'd1)) begin
-          period_count <= 2'd0;
-          lane_limit   <= lane_limit + 8'd1;
-        end else begin
-          period_count <= period_count + 2'd1;
+        // The pace counters are read in paced steps alone and start again with every step.
+        if (read_paced) begin
+          if ((step == TIP) ? (period_count == 2'd2) : (period_count == 2'd1)) begin
+            period_count <= 2'd0;
+            lane_limit   <= lane_limit + 8'd1;
+          end else begin
+            period_count <= period_count + 2'd1;
+          end
         end
       end
-      load_pipe[0] <= det_rd_en;
-      load_pipe[1] <= load_pipe[0];
-      winner_pipe  <= {winner_pipe[4:0], read_issue & read_free};
     end
   end
 
+  // READ PIPES
+  logic read_pipe_on;
+
+  assign read_pipe_on = read_issue | (|load_pipe[0]) | (|load_pipe[1]) | (|slice_load) | (|winner_pipe);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slice_load <= '0;
-    end else begin
-      slice_load <= load_pipe[1];
+      load_pipe[0] <= '0;
+      load_pipe[1] <= '0;
+      slice_load   <= '0;
+      winner_pipe  <= 6'd0;
+    end else if (read_pipe_on) begin
+      load_pipe[0] <= det_rd_en;
+      load_pipe[1] <= load_pipe[0];
+      slice_load   <= load_pipe[1];
+      winner_pipe  <= {winner_pipe[4:0], read_issue & read_free};
     end
   end
 
@@ -485,6 +493,7 @@ module detector #(
   logic [1:0]  noise_pair;
   logic        noise_done;
   logic        noise_read;
+  logic        noise_fetch;
   logic        init_write;
   logic        update_write;
   logic [6:0]  write_elec;
@@ -496,6 +505,9 @@ module detector #(
 
   assign noise_read   = ~noise_done & ~bist_busy
                       & ((step == TIP) | ((step == UPDATE) & (pass_time >= 10'd2) & ~pass_time[0]));
+  // The tip pass keeps its pace over all three pairs, but the memory is only enabled for
+  // a pair with an enabled hypothesis.
+  assign noise_fetch  = noise_read & |(run_hyp_en & pair_hyps(noise_pair));
   assign init_write   = (step == INIT) & ~bist_busy;
   assign update_write = update_pipe[8] & ~bist_busy;
   assign init_done    = (step == INIT) & ({noise_pair, noise_elec} == INIT_LAST);
@@ -510,7 +522,7 @@ module detector #(
       write_elec      <= 7'd0;
       noise_tag_valid <= 2'b00;
     end else begin
-      noise_en        <= noise_read | init_write | update_write;
+      noise_en        <= noise_fetch | init_write | update_write;
       noise_we        <= init_write | update_write;
       noise_tag_valid <= {noise_tag_valid[1], noise_en & ~noise_we};
 
@@ -543,7 +555,7 @@ module detector #(
   end
 
   always_ff @(posedge clk) begin
-    if (noise_read | init_write) begin
+    if (noise_fetch | init_write) begin
       noise_addr <= {noise_pair, noise_elec};
     end else if (update_write) begin
       noise_addr <= {run_pair, write_elec};
@@ -553,9 +565,13 @@ module detector #(
     end else if (update_write) begin
       noise_wdata <= update_word;
     end
-    noise_tag_pair[1] <= noise_addr[8:7];
-    noise_tag_pair[2] <= noise_tag_pair[1];
-    noise_rd_q <= noise_dout;
+    if (noise_en | noise_tag_valid[1]) begin
+      noise_tag_pair[1] <= noise_addr[8:7];
+      noise_tag_pair[2] <= noise_tag_pair[1];
+    end
+    if (noise_tag_valid[1] | bist_busy) begin
+      noise_rd_q <= noise_dout;
+    end
     if (noise_tag_valid[2]) begin
       noise_stage <= noise_rd_q;
     end
@@ -615,21 +631,32 @@ module detector #(
     end
   end
 
+  // Scan registers are read in the select step alone. The best entry is cleared as the tip
+  // pass ends, and the clear is a mask on the data so that synthesis keeps the load enable.
+  logic best_clear;
+  logic best_take;
+
+  assign best_clear = tip_done;
+  assign best_take  = (step == SELECT) & scan_valid & scan_eligible & (scan_score > best_score);
+
   always_ff @(posedge clk) begin
-    scan_eligible <= 1'b0;
+    if (step == SELECT) begin
+      scan_eligible <= 1'b0;
+      for (int h = 0; h < NUM_HYP; h++) begin
+        if (pass_time[2:0] == 3'(h)) begin
+          scan_eligible <= run_hyp_en[h];
+        end
+      end
+      scan_hyp <= pass_time[2:0];
+    end
     for (int h = 0; h < NUM_HYP; h++) begin
       if (pass_time[2:0] == 3'(h)) begin
-        scan_score    <= slice_score[h];
-        scan_eligible <= run_hyp_en[h];
+        scan_score <= slice_score[h];
       end
     end
-    scan_hyp <= pass_time[2:0];
-    if (step != SELECT) begin
-      best_score <= 24'd0;
-      best_hyp   <= 3'd0;
-    end else if (scan_valid & scan_eligible & (scan_score > best_score)) begin
-      best_score <= scan_score;
-      best_hyp   <= scan_hyp;
+    if (best_clear | best_take) begin
+      best_score <= scan_score & {24{~best_clear}};
+      best_hyp   <= scan_hyp & {3{~best_clear}};
     end
   end
 
@@ -851,7 +878,7 @@ module detector #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_pipe <= '0;
-    end else begin
+    end else if (noise_tag_valid[2] | (|update_pipe)) begin
       update_pipe <= {update_pipe[7:3], noise_tag_valid[2] & (step == UPDATE) & ~bist_busy};
     end
   end
@@ -953,6 +980,17 @@ module detector #(
     end
   end
 
+  // The control registers below rest at en low, we high and empty pipes. They are loaded
+  // while a request, a snapshot write or BIST is about, or while any of them is off its rest value.
+  logic profile_access;
+  logic profile_port_on;
+  logic profile_write;
+  logic profile_read_back;
+
+  assign profile_access  = prof_rd_req | pending_valid | snapshot_write;
+  assign profile_port_on = profile_access | bist_busy | profile_en | ~profile_we | prof_rd_valid
+                         | (|host_read_pipe) | (|host_read_zero);
+
   always_ff @(posedge clk_mem or negedge rst_n) begin
     if (!rst_n) begin
       profile_en     <= 1'b0;
@@ -961,16 +999,22 @@ module detector #(
       host_read_pipe <= 3'd0;
       host_read_zero <= 3'd0;
       prof_rd_valid  <= 1'b0;
-      prof_rd_data   <= 16'd0;
-      hold_active    <= 1'b0;
-    end else begin
-      profile_en     <= ~bist_busy & (prof_rd_req | pending_valid | snapshot_write);
+    end else if (profile_port_on) begin
+      profile_en     <= ~bist_busy & profile_access;
       profile_we     <= ~prof_rd_req;
       pending_valid  <= ~bist_busy & (prof_rd_req ? (pending_valid | snapshot_write)
                                                   : (pending_valid & snapshot_write));
       host_read_pipe <= {host_read_pipe[1:0], prof_rd_req};
       host_read_zero <= {host_read_zero[1:0], bist_busy};
       prof_rd_valid  <= host_read_pipe[2];
+    end
+  end
+
+  always_ff @(posedge clk_mem or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_rd_data <= 16'd0;
+      hold_active  <= 1'b0;
+    end else begin
       if (host_read_pipe[2]) begin
         prof_rd_data <= host_read_zero[2] ? 16'd0 : profile_rd_q;
       end
@@ -978,21 +1022,26 @@ module detector #(
     end
   end
 
+  // Address and data go to the memory only when en rises in the next cycle, so they are
+  // loaded for an access alone. The capture register loads on a host read return and
+  // during BIST, which reads it two cycles after bist_ren.
+  assign profile_write     = ~prof_rd_req & (pending_valid | snapshot_write);
+  assign profile_read_back = host_read_pipe[1] | bist_busy;
+
   always_ff @(posedge clk_mem) begin
     if (snapshot_write & ~(prof_rd_req & pending_valid)) begin
       pending_addr <= snapshot_addr;
       pending_data <= winner_mag;
     end
-    if (prof_rd_req) begin
-      profile_addr <= prof_rd_addr;
-    end else if (pending_valid) begin
-      profile_addr  <= pending_addr;
-      profile_wdata <= pending_data;
-    end else begin
-      profile_addr  <= snapshot_addr;
-      profile_wdata <= winner_mag;
+    if (profile_access) begin
+      profile_addr <= prof_rd_req ? prof_rd_addr : (pending_valid ? pending_addr : snapshot_addr);
     end
-    profile_rd_q <= profile_dout;
+    if (profile_write) begin
+      profile_wdata <= pending_valid ? pending_data : winner_mag;
+    end
+    if (profile_read_back) begin
+      profile_rd_q <= profile_dout;
+    end
   end
 
   always_ff @(posedge clk_mem or negedge rst_n) begin

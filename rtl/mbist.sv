@@ -70,39 +70,44 @@ module mbist #(
   assign address_last = descending ? (address == 9'd0) : (address == 9'd511);
   assign address_done = ~two_ops | second_op;
 
+  // The sequence registers have no holds inside one enable, so that they share a clock gate that
+  // is open only during a run. At rest each next value equals the register, as test mode opens the gate.
+  logic element_end;
+
+  assign element_end = running & address_done & address_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy        <= 1'b0;
       running     <= 1'b0;
       element     <= '0;
-      address     <= '0;
       second_op   <= 1'b0;
       drain_count <= '0;
     end else if (start) begin
       busy        <= 1'b1;
       running     <= 1'b1;
       element     <= '0;
-      address     <= '0;
       second_op   <= 1'b0;
       drain_count <= '0;
-    end else if (running) begin
-      if (!address_done) begin
-        second_op <= 1'b1;
-      end else begin
-        second_op <= 1'b0;
-        if (!address_last) begin
-          address <= descending ? address - 9'd1 : address + 9'd1;
-        end else if (element == LAST_ELEMENT) begin
-          running <= 1'b0;
-        end else begin
-          element <= element + 3'd1;
-          address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
-        end
-      end
     end else if (busy) begin
-      drain_count <= drain_count + 2'd1;
-      if (drain_count == DRAIN_CYCLES) begin
-        busy <= 1'b0;
+      busy        <= running | (busy & (drain_count != DRAIN_CYCLES));
+      running     <= running & ~(element_end & (element == LAST_ELEMENT));
+      element     <= element + 3'(element_end & (element != LAST_ELEMENT));
+      second_op   <= running & ~address_done;
+      drain_count <= drain_count + 2'(busy & ~running);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (start) begin
+      address <= '0;
+    end else if (running && address_done) begin
+      if (!address_last) begin
+        address <= descending ? address - 9'd1 : address + 9'd1;
+      end else if (element != LAST_ELEMENT) begin
+        address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
       end
     end
   end
@@ -110,13 +115,15 @@ module mbist #(
   assign bist_en = busy;
 
   // MEMORY PORT
+  // The port and compare registers settle to fixed values before busy falls, and the address
+  // register already equals the address counter, so they are loaded only while busy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_wen     <= 1'b0;
       bist_ren     <= 1'b0;
       bist_addr    <= '0;
       bist_pattern <= 1'b0;
-    end else begin
+    end else if (busy) begin
       bist_wen     <= running & op_write;
       bist_ren     <= running & ~op_write;
       bist_addr    <= address;
@@ -143,7 +150,7 @@ module mbist #(
       profile_check_2 <= 1'b0;
       expect_1        <= 1'b0;
       expect_2        <= 1'b0;
-    end else begin
+    end else if (busy) begin
       check_1         <= bist_ren;
       check_2         <= check_1;
       profile_check_1 <= bist_ren & ~bist_addr[8];
@@ -166,18 +173,23 @@ module mbist #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
-      done   <= 1'b0;
-      fail   <= 1'b0;
     end else if (start) begin
       result <= '0;
-      done   <= 1'b0;
-      fail   <= 1'b0;
-    end else begin
+    end else if (busy) begin
       result <= result | mismatch;
-      if (busy && !running && drain_count == DRAIN_CYCLES) begin
-        done <= 1'b1;
-        fail <= |result;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      fail <= 1'b0;
+    end else if (start) begin
+      done <= 1'b0;
+      fail <= 1'b0;
+    end else if (busy && !running && drain_count == DRAIN_CYCLES) begin
+      done <= 1'b1;
+      fail <= |result;
     end
   end
 

@@ -96,6 +96,7 @@ module regfile #(
   logic host_read;
   logic profile_read;
   logic plain_read;
+  logic host_busy;
 
   assign host_write   = req_valid & req_write;
   assign host_read    = req_valid & ~req_write;
@@ -132,7 +133,7 @@ module regfile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_start_reg <= 1'b0;
-    end else begin
+    end else if (host_busy) begin
       bist_start_reg <= write_ctrl & req_wdata[5];
     end
   end
@@ -207,7 +208,7 @@ module regfile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tip_start_wr <= 1'b0;
-    end else begin
+    end else if (host_busy) begin
       cfg_tip_start_wr <= host_write & (req_addr == ADDR_TIP_START);
     end
   end
@@ -312,12 +313,19 @@ module regfile #(
   logic [4:1] irq_flags_next;
   logic [4:0] irq_enable;
   logic       report_ready;
+  logic       irq_n_next;
+  logic       irq_change;
 
   assign bist_finished  = bist_done & ~bist_done_last;
   assign irq_events     = {bist_finished, err_overflow, err_frame, report_drop};
   assign irq_clear      = (host_write && req_addr == ADDR_IRQ_STATUS) ? req_wdata[4:1] : '0;
   assign irq_flags_next = (irq_flags & ~irq_clear) | irq_events;
   assign report_ready   = report_count != 4'd0;
+  assign irq_n_next     = ~|({irq_flags_next, report_ready} & irq_enable);
+
+  // The interrupt registers share one load enable, so that they stay behind a shut clock gate
+  // until an input of theirs moves.
+  assign irq_change = (bist_done != bist_done_last) | (|irq_events) | (|irq_clear) | (irq_n != irq_n_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,10 +340,10 @@ module regfile #(
       bist_done_last <= 1'b0;
       irq_flags      <= '0;
       irq_n          <= 1'b1;
-    end else begin
+    end else if (irq_change) begin
       bist_done_last <= bist_done;
       irq_flags      <= irq_flags_next;
-      irq_n          <= ~|({irq_flags_next, report_ready} & irq_enable);
+      irq_n          <= irq_n_next;
     end
   end
 
@@ -349,6 +357,11 @@ module regfile #(
   logic [2:0] profile_wait;
   logic       profile_answer;
   logic       profile_timeout;
+
+  // The single-cycle pulses that answer a request, and a profile read in flight, load only while
+  // a request is about, so that they share one clock gate.
+  assign host_busy = req_valid | rsp_valid | report_pop | bist_start_reg | cfg_tip_start_wr | prof_rd_req
+                   | profile_pending;
 
   assign profile_answer  = profile_pending & prof_rd_valid;
   assign profile_timeout = profile_pending & ~prof_rd_valid & (profile_wait == PROFILE_TIMEOUT);
@@ -364,20 +377,24 @@ module regfile #(
     end
   end
 
+  // The wait counts with an add rather than a hold, so that it shares the host registers' enable.
+  logic profile_waiting;
+
+  assign profile_waiting = profile_pending & ~profile_answer & ~profile_timeout;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_rd_req     <= 1'b0;
       profile_pending <= 1'b0;
       profile_wait    <= '0;
-    end else begin
+    end else if (host_busy) begin
       prof_rd_req <= profile_read;
       if (profile_read) begin
         profile_pending <= 1'b1;
         profile_wait    <= '0;
-      end else if (profile_answer || profile_timeout) begin
-        profile_pending <= 1'b0;
-      end else if (profile_pending) begin
-        profile_wait <= profile_wait + 3'd1;
+      end else begin
+        profile_pending <= profile_waiting;
+        profile_wait    <= profile_wait + 3'(profile_waiting);
       end
     end
   end
@@ -441,7 +458,7 @@ module regfile #(
     if (!rst_n) begin
       rsp_valid  <= 1'b0;
       report_pop <= 1'b0;
-    end else begin
+    end else if (host_busy) begin
       rsp_valid  <= plain_read | profile_answer | profile_timeout;
       report_pop <= plain_read & (req_addr == ADDR_REPORT_LO) & report_ready;
     end

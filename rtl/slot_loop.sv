@@ -104,14 +104,21 @@ module slot_loop #(
   logic [15:0] timer;
   logic [16:0] timer_inc;
   logic        timer_wrap;
+  logic        timer_stop;
 
   assign timer_inc  = {1'b0, timer} + 17'd1;
   assign timer_wrap = timer_inc >= {1'b0, cfg_burst_period};
+  assign timer_stop = !cfg_run || afe_reset;
 
+  // A stopped timer is cleared once and then left alone, so that its clock gate stays shut.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer <= '0;
-    end else if (!cfg_run || afe_reset || (smp_valid && timer_wrap)) begin
+    end else if (timer_stop) begin
+      if (timer != '0) begin
+        timer <= '0;
+      end
+    end else if (smp_valid && timer_wrap) begin
       timer <= '0;
     end else if (smp_valid) begin
       timer <= timer_inc[15:0];
@@ -192,6 +199,15 @@ module slot_loop #(
   end
 
   // SAMPLE TAGS
+  // Tags and the early, late and end pipes hold only single-sample pulses. They are loaded
+  // while a sample arrives or a pulse is still on its way, and hold zeros otherwise.
+  logic early_pipe_on;
+  logic late_pipe_on;
+  logic end_pipe_on;
+  logic sample_pipe_on;
+
+  assign sample_pipe_on = smp_valid | tag_tip | tag_ring | early_pipe_on | late_pipe_on | end_pipe_on;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_tip         <= 1'b0;
@@ -200,7 +216,7 @@ module slot_loop #(
       tag_burst_start <= 1'b0;
       tag_tip_last    <= 1'b0;
       tag_ring_last   <= 1'b0;
-    end else begin
+    end else if (sample_pipe_on) begin
       tag_tip         <= smp_valid & in_tip;
       tag_ring        <= smp_valid & in_ring;
       tag_first       <= smp_valid & sample_first;
@@ -302,6 +318,9 @@ module slot_loop #(
   assign track_sample = smp_valid & in_tip & track_valid & (smp_elec == track_elec);
   assign early_hit    = track_sample & (position[10:7] < half_frames);
   assign late_hit     = track_sample & (position[10:7] >= late_frame);
+  assign early_pipe_on = |early_pipe;
+  assign late_pipe_on  = |late_pipe;
+  assign end_pipe_on   = |end_pipe;
 
   // Products of the sample of cycle t are held by the lane in cycle t+5.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,7 +328,7 @@ module slot_loop #(
       early_pipe <= '0;
       late_pipe  <= '0;
       end_pipe   <= '0;
-    end else begin
+    end else if (sample_pipe_on) begin
       early_pipe <= {early_pipe[3:0], early_hit};
       late_pipe  <= {late_pipe[3:0], late_hit};
       end_pipe   <= {end_pipe[5:0], smp_valid & tip_last};
@@ -349,12 +368,8 @@ module slot_loop #(
   // Products of a lane that was off in this burst are stale and are not added.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_i    <= 1'b0;
-      add_q    <= 1'b0;
       add_late <= 1'b0;
     end else begin
-      add_i    <= (early_pipe[4] | late_pipe[4]) & lane_on;
-      add_q    <= add_i;
       add_late <= add_i ? add_late : late_pipe[4];
     end
   end
@@ -379,11 +394,24 @@ module slot_loop #(
     end
   end
 
+  // ADDER CONTROL REGISTERS
+  // The step, the add flags and the operand selects are all zero between bursts. They are
+  // loaded while an add or an error step is due now or next.
+  logic add_i_next;
+  logic alu_on;
+
+  assign add_i_next = (early_pipe[4] | late_pipe[4]) & lane_on;
+  assign alu_on     = add_i_next | add_i | add_q | (err_next != ERR_IDLE) | (err_step != ERR_IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_step <= ERR_IDLE;
-    end else begin
+      add_i    <= 1'b0;
+      add_q    <= 1'b0;
+    end else if (alu_on) begin
       err_step <= err_next;
+      add_i    <= add_i_next;
+      add_q    <= add_i;
     end
   end
 
@@ -400,11 +428,12 @@ module slot_loop #(
   logic [25:0] remainder;
   logic [7:0]  quotient;
   logic        err_negative;
-  logic        add_i_next;
   logic [2:0]  a_next;
   logic [3:0]  b_next;
   logic        negate_a_next;
   logic        negate_b_next;
+  logic [3:0]  a_control;     // {negate, select}
+  logic [4:0]  b_control;     // {negate, select}
   logic [2:0]  a_select;
   logic [3:0]  b_select;
   logic        negate_a;
@@ -412,8 +441,6 @@ module slot_loop #(
   logic [25:0] alu_a;
   logic [25:0] alu_b;
   logic [25:0] alu_sum;
-
-  assign add_i_next = (early_pipe[4] | late_pipe[4]) & lane_on;
 
   always_comb begin
     a_next        = A_ZERO;
@@ -488,17 +515,20 @@ module slot_loop #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_select <= A_ZERO;
-      b_select <= B_ZERO;
-      negate_a <= 1'b0;
-      negate_b <= 1'b0;
-    end else begin
-      a_select <= a_next;
-      b_select <= b_next;
-      negate_a <= negate_a_next;
-      negate_b <= negate_b_next;
+      a_control <= {1'b0, A_ZERO};
+      b_control <= {1'b0, B_ZERO};
+    end else if (alu_on) begin
+      a_control <= {negate_a_next, a_next};
+      b_control <= {negate_b_next, b_next};
     end
   end
+
+  // Each select shares a register with its negate flag. Alone it would be re-encoded as a
+  // state machine, which folds the load enable into the next-state logic.
+  assign a_select = a_control[2:0];
+  assign negate_a = a_control[3];
+  assign b_select = b_control[3:0];
+  assign negate_b = b_control[4];
 
   always_comb begin
     case (a_select)
@@ -707,13 +737,19 @@ module slot_loop #(
     end
   end
 
+  // The limit is picked by the sign and the in-range value is the outer choice. A constant on
+  // the outer choice would be mapped as a synchronous set, and the clock gate would be lost.
+  logic       correct_fits;
+  logic [7:0] correct_limit;
+  logic [7:0] correct_next;
+
+  assign correct_fits  = $signed(correct_shift) <= 17'sd127 && $signed(correct_shift) >= -17'sd127;
+  assign correct_limit = correct_shift[16] ? -8'sd127 : 8'sd127;
+  assign correct_next  = correct_fits ? correct_shift[7:0] : correct_limit;
+
   always_ff @(posedge clk) begin
-    if (loop_step == LOOP_CLAMP && $signed(correct_shift) > 17'sd127) begin
-      correction <= 8'sd127;
-    end else if (loop_step == LOOP_CLAMP && $signed(correct_shift) < -17'sd127) begin
-      correction <= -8'sd127;
-    end else if (loop_step == LOOP_CLAMP) begin
-      correction <= correct_shift[7:0];
+    if (loop_step == LOOP_CLAMP) begin
+      correction <= correct_next;
     end
   end
 

@@ -85,8 +85,8 @@ module srx_core #(
 
   // BROADCAST TO LANES AND DETECTOR
   logic               bc_valid;
-  logic [11:0]        bc_data;
-  logic [6:0]         bc_elec;
+  logic [NUM_HYP-1:0][11:0] bc_data;
+  logic [NUM_HYP-1:0][6:0]  bc_elec;
   logic               bc_tip;
   logic               bc_ring;
   logic               bc_first;
@@ -180,6 +180,7 @@ module srx_core #(
     .test_mode   (test_mode),
     .dp_reset    (cfg_dp_reset),
     .afe_reset   (cfg_afe_reset),
+    .afe_run     (cfg_afe_run),
     .afe_clk     (afe_clk),
     .root_en     (root_en),
     .hyp_gate_en (hyp_gate_en),
@@ -202,6 +203,7 @@ module srx_core #(
   afe_rx u_afe_rx (
     .afe_clk      (afe_clk),
     .rst_afe_n    (rst_afe_n),
+    .test_mode    (test_mode),
     .afe_data     (afe_data),
     .afe_valid    (afe_valid),
     .afe_frame    (afe_frame),
@@ -273,9 +275,12 @@ module srx_core #(
     .tracking          (loop_tracking)
   );
 
-  sample_bcast u_bcast (
+  sample_bcast #(
+    .NUM_HYP (NUM_HYP)
+  ) u_bcast (
     .clk             (clk_dp),
     .rst_n           (rst_dp_n),
+    .lane_on         (burst_hyp_en),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .smp_elec        (smp_elec),
@@ -317,8 +322,8 @@ module srx_core #(
       .lane_en           (burst_hyp_en[h]),
       .cfg_product_shift (cfg_product_shift),
       .bc_valid          (bc_valid),
-      .bc_data           (bc_data),
-      .bc_elec           (bc_elec),
+      .bc_data           (bc_data[h]),
+      .bc_elec           (bc_elec[h]),
       .bc_tip            (bc_tip),
       .bc_ring           (bc_ring),
       .bc_first          (bc_first),
