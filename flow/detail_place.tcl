@@ -7,18 +7,21 @@ global_connect
 # REPAIR BUFFERS
 # Buffers from repair_design join no group, and the legalizer pushes any that
 # stand inside an exclusive region out of it, some 250 um away. Each one joins
-# the region that holds its centre instead. A buffer left on a memory, where
-# every free row around is a region's, joins the nearest region, because the
-# nearest free site outside them can be 700 um away.
+# the region that holds its centre instead. A buffer left on a memory or in
+# the halo beside one, where every free row around is a region's, joins the
+# nearest region, because the nearest free site outside them can be 700 um away.
 set block [ord::get_db_block]
 set regions [$block getRegions]
 foreach region $regions {
   set joined([$region getName]) 0
 }
 set memories {}
+set margin [expr { [dbu $::env(SRX_MACRO_HALO)] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    lappend memories [$inst getBBox]
+    set box [$inst getBBox]
+    lappend memories [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+      [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
   }
 }
 foreach inst [$block getInsts] {
@@ -31,7 +34,8 @@ foreach inst [$block getInsts] {
   set nearest ""
   set on_memory 0
   foreach memory $memories {
-    if { $x >= [$memory xMin] && $x < [$memory xMax] && $y >= [$memory yMin] && $y < [$memory yMax] } {
+    lassign $memory x_low y_low x_high y_high
+    if { $x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high } {
       set on_memory 1
     }
   }
