@@ -68,14 +68,16 @@ utl::report [format "Lane tile depth %.1f um, west column %.1f um wide, %.0f%% f
 # pins face the detector, which fills the core's width east of the column up
 # to the north lane tiles. East of the noise map a wide passage joins the two
 # halves of the core.
-set noise_y [expr { $south_top + 2 * $halo + $lane_depth }]
+# Macro origins go on the row grid, so that their pins stay on the
+# manufacturing grid (DRT-0416 on the noise map's pins otherwise).
+set noise_y [snap [expr { $south_top + 2 * $halo + $lane_depth }] [$core yMin] $row_height]
 place_sram [dict get $macros noise] $noise_x $noise_y MX
 
 # PROFILE MEMORY, PINS DOWN
 # The profile memory stands in the detector's region under the gap between
 # the north lane macros, pins down into the detector that writes it. The
 # host interface, which reads it, is above it in the gap.
-set detector_top [expr { $north_y - 2 * $halo - $lane_depth }]
+set detector_top [snap [expr { $north_y - 2 * $halo - $lane_depth }] [$core yMin] $row_height]
 set profile_x [snap [expr { ([$core xMin] + [$core xMax] - $profile_width) / 2 }] [$core xMin] $site_width]
 place_sram [dict get $macros profile] $profile_x [expr { $detector_top - $profile_height }] R0
 
