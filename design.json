@@ -70,7 +70,8 @@
       "+test=profile",
       "+test=bist",
       "+test=acquire",
-      "+test=windows"
+      "+test=windows",
+      "+test=afe_stopped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,8 @@ model:
 vectors:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
+	  { git status --short --untracked-files=all -- tests/cases; echo "tests/cases holds files that are not committed"; exit 1; }
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

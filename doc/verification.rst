@@ -42,6 +42,8 @@ Each run is chosen with ``+test=NAME`` and reads its vectors from
      - a pen whose bursts start outside the windows, acquisition steps and then tracking
    * - ``windows``
      - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part
+   * - ``afe_stopped``
+     - an AFE that keeps ``afe_clk`` running while ``CTRL.AFE_RUN`` is 0. Two bursts are received, then AFE_RUN is cleared with RUN left set, and 3,545 words follow with the pen's bursts, an early marker, a marker at count 1 and a marker with ``afe_valid`` low. STATUS, IRQ_STATUS, ERRORS, BURST_COUNT, TIP_START and LOOP_STATE are then read and must be unchanged. After AFE_RUN is set again, 45 words and a marker with ``afe_valid`` low come before the first marker, which must restart electrode 0 and the burst timer. The receiver was in step with the AFE before the stop, so a receiver that only held its count would take those words and count an early marker. Four bursts follow, with reports equal to the model's
 
 Vector files
 ------------
@@ -67,8 +69,20 @@ line.
 
 The AFE model in the bench sends the stream words in order, one per
 ``afe_clk`` cycle, only while ``afe_run`` is high, and sends ``afe_valid`` low
-otherwise. ``afe_clk`` is ``afe_conv_clk`` delayed by a fixed time, so the two
-have the same frequency and an unknown phase to the core.
+otherwise. ``afe_clk`` is ``afe_conv_clk`` delayed by 3.3 ns, so the two have
+the same frequency and an unknown phase to the core.
+
+The AFE stops in every run, idle included. It takes ``afe_run`` on each rising
+edge of ``afe_conv_clk``, and from the first edge at which it sees the pin low
+until it sees it high again, ``afe_clk`` is held low. Low is the level the
+delayed clock has at that edge, because the delay is shorter than half a
+period, so stopping and restarting make no short pulse. A word is only driven
+while ``afe_run`` is high, so the word left on the pins when the clock stops is
+always one with ``afe_valid`` low. After a restart the first eight words carry
+``afe_valid`` low while the AFE's pipeline fills. This also gives the receiver
+eight clocks to come out of its reset or clock gate before the first stream
+word, which is often a marker. Op 0x07 switches the clock to free-running, and
+the stream words are then sent whatever ``afe_run`` does.
 
 An event is carried out before stream word ``index`` is sent. Its op:
 
@@ -93,6 +107,8 @@ An event is carried out before stream word ``index`` is sent. Its op:
      - pulse ``bist_start``, wait for ``bist_done`` and then for STATUS.NOISE_VALID, stream paused
    * - 0x06
      - latency mark: word ``index`` is the last sample of a ring window; the bench counts core cycles from sending it to ``irq_n`` falling, with reports read promptly before it
+   * - 0x07
+     - with ``data`` 1 the AFE keeps ``afe_clk`` running and sends the stream whether or not ``afe_run`` is high, with ``data`` 0 it stops again with ``afe_run``; stream paused
 
 The model treats every paused event as landing exactly between two stream
 words. The bench waits over 1000 core cycles before a paused event, so the
@@ -142,7 +158,7 @@ after the wake-up write has taken effect and ends with the stop write, so it
 holds the host's reads after the scan and the bench's pauses before each
 access. This makes it longer than a host would need, which errs on the high
 side. The scans also differ in length with the burst timer's position at the
-wake-up (the third takes 140 us against 120 us for the second), which moves
+wake-up (the third takes 141 us against 121 us for the second), which moves
 idle power by about 1%.
 
 The stopped window must see no stream word and no edge of ``spi_cs_n`` or
@@ -150,13 +166,16 @@ The stopped window must see no stream word and no edge of ``spi_cs_n`` or
 so a short window is enough. Windows after the third and the twelfth read, and
 in the stop after the first scan, give the same power within 0.1%.
 
-The bench's AFE returns ``afe_clk`` while ``afe_run`` is low, because the
-interface document does not say that the AFE stops its return clock, and the
-bench waits for an ``afe_clk`` edge before each paused access. The power tool
-takes the activity of an ungated clock network from the constraints in any
-case, so ``clk_afe`` and ``clk_spi`` count at their full rates in every
-window. Taken as stopped in the stopped window, the two would lower the
-stopped power by about 6% on the first routed chip.
+The bench's AFE holds ``afe_clk`` low in the stops, so the stopped window's
+activity file has no ``afe_clk`` edge. The power tool still takes the activity
+of every pin of an ungated clock network from the constraints, so ``clk_afe``
+and ``clk_spi`` count at their full rates in every window, and stopping the
+clock did not move the figures. On the R13 netlist the stopped window gives
+4.238 mW against 4.241 mW with the clock running, and idle stays at 17.9%.
+With ``clk_afe`` deleted from the constraints for the stopped window, so that
+its pins take their activity from the simulation, the stopped power falls to
+4.051 mW and idle to 17.1%. With ``clk_spi`` deleted as well, they are
+3.995 mW and 16.9%.
 
 Project checks
 --------------
@@ -186,8 +205,8 @@ on a bad input.
      - every routed segment of every signal net in the DEF is on Metal1 to Metal5
      - a segment moved to TopMetal1, a missing DEF
    * - CI floorplan check
-     - die, core, utilization, macros, pads, routing layers, power grid, and the four chains traced in the placed database
-     - a placed database without stitched chains
+     - die, core, utilization, macros, pads, routing layers, power grid, the largest square of the core with no logic cell (at most 300 um), and the four chains traced in the placed database, through the buffers that repair puts on long chain nets
+     - a placed database without stitched chains; R13's placement, whose empty square is 430 um
    * - ``make shift-exceptions``
      - the pins of every hold false path in the CROSSINGS section of the shift SDC, each shown to be deselected with only test_mode and scan_en set
      - the SCE pin of one SPI request register or of one receiver clock gate moved to a functional net, the exceptions in ``tests/cases/shift_exceptions/crossings.sdc`` (a lockup latch, a name that matches nothing, a false path through a pin), a missing netlist or Liberty file
@@ -232,31 +251,28 @@ a neighbouring hypothesis below three quarters of the matching one.
 Results and open items
 ----------------------
 
-Every one of the eleven runs passes under ``signoff run --only bench`` (12 s
-of simulation together, none over 3 s), with ``FIGURE
+Every one of the twelve runs passes under ``signoff run --only bench`` on the
+RTL of 39b0b96 (16 s of simulation together, none over 3.5 s), with ``FIGURE
 sample_throughput_permille 1000`` and ``FIGURE report_latency_cycles 463``.
 The latency is counted from driving the last ring word on the AFE pins, so it
 includes about six cycles of input capture and FIFO crossing on top of what
-the interface document bounds.
+the interface document bounds. The ``afe_stopped`` run failed on the RTL
+before the receiver's clock gate (7f3bf47), which still took AFE words while
+``CTRL.AFE_RUN`` was 0: the words sent in the stop opened bursts and gave
+reports.
 
 Coverage
 ~~~~~~~~
 
 ``make function`` also measures line and branch coverage of the RTL over all
-runs. The eleven runs reach 99.5% of the lines (1761 of 1769) and 99.4% of the
-branches (984 of 990), against bars of 90%. Before the ``windows`` run and the
-``PROFILE_DATA`` read in ``resets`` were added, the figures were 98.9% and
-98.7%, and the ring offset, product saturation, the correction clamp and the
-timeout that answers a profile read while the detector is held in reset were
-never reached. No run reaches these six places:
+runs. The twelve runs reach 99.8% of the lines (1763 of 1767) and 99.5% of the
+branches (1034 of 1039), against bars of 90%. No run reaches these five places:
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Why no run reaches it
-   * - ``afe_rx``: write side held while the read side is in reset
-     - ``afe_clk`` stops with ``afe_conv_clk`` during a chip reset, and DP_RESET releases both sides in the same cycle, so the write side never leaves reset first
    * - ``detector``: default of the step decoder
      - ten step codes in four bits, and none of the other six is ever loaded
    * - ``detector``: a burst abandoned when the next one ends its tip window
@@ -268,8 +284,8 @@ never reached. No run reaches these six places:
    * - ``slot_loop``: integrator clamp
      - about 259 tracking bursts at full gain, beyond the bench's budget (the same place as the surviving mutant below)
 
-The mutant check catches 27 of 30 mutants over all modules and 17 of 20 in
-control logic. Six survivors are left, none of which shows at the ports within
+The mutant check catches 28 of 30 mutants over all modules and 17 of 20 in
+control logic. Five survivors are left, none of which shows at the ports within
 the bench's budget:
 
 .. list-table::
@@ -279,21 +295,29 @@ the bench's budget:
      - Why the bench does not see it
    * - ``slot_loop``: constant inverted in the negate select of the Q sums
      - negating both Q sums leaves the loop error unchanged, because the magnitude takes the absolute value of Q
-   * - ``mbist``: ``busy`` stuck at 1 in the drain counter
-     - the end of a BIST run moves by at most three cycles
    * - ``srx_core``: root clock-gate enable stuck at 1
-     - the root gate held open costs only power; the power ratios are to be checked on the routed chip
+     - the root gate held open costs only power, which the power-ratio check on the routed chip measures
    * - ``corr_lane``: ``acc_wr_en`` without reset
      - its input is cleared during reset, so it is known one cycle after reset begins
-   * - ``slot_loop``: ``add_i`` without reset
-     - the same: its input is cleared during reset
    * - ``slot_loop``: integrator clamp test stuck at 1
      - the clamp needs about 259 bursts at full gain to reach, beyond the bench's budget
+   * - ``slot_loop``: the early pipe's term of the sample pipes' load enable inverted
+     - the enable is the OR of six pulse flags, and no run shows a difference at the ports; why no cycle depends on this term alone is not worked out yet
 
 Points the documents leave open, which no run depends on: HOLD_ACTIVE after
 ``CTRL.DP_RESET`` with PROFILE_HOLD set, a LOCK_HYP of 4 or more, the
-``LOOP_STATE`` error of a burst overlapped by BIST, and the value and address
-increment of a ``PROFILE_DATA`` read while DP_RESET is held. The ``resets`` run
+``LOOP_STATE`` error of a burst overlapped by BIST, the value and address
+increment of a ``PROFILE_DATA`` read while DP_RESET is held, how many AFE
+words after a change of ``CTRL.AFE_RUN`` still fall on the old side of it,
+and a change of AFE_RUN inside a burst. The ``resets`` run
 only checks that the SPI target goes on answering after that read. A FIFO
 overflow cannot be made with the vector events, so only the bench's own check
 in ``frame_errors`` covers it.
+
+The memories' datasheet forbids an access in the cycle before and the cycle
+after BIST_EN changes. A BIST run started in mid-window can break that rule,
+because the lanes then access their memories in every cycle. Every BIST run
+overwrites the memories and bursts that overlap it have no winner, but a first
+or last BIST access that the memory corrupts could still report a false fail.
+The memory models do not check the rule, so no run shows it, and the RTL is
+not changed for it (design review, row 23).

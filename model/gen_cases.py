@@ -116,6 +116,7 @@ class Afe:
         self.electrode = electrode
         self.invalid_left = 0
         self.forced = []
+        self.literal = []
 
     def force_marker(self):
         """The next valid word carries a marker and restarts the electrode count."""
@@ -124,7 +125,13 @@ class Afe:
     def pause(self, words):
         self.invalid_left += words
 
+    def inject(self, words):
+        """Send these (valid, frame, data) words next, outside the electrode count."""
+        self.literal.extend(words)
+
     def word(self, index):
+        if self.literal:
+            return self.literal.pop(0)
         if self.invalid_left > 0:
             self.invalid_left -= 1
             return 0, 0, 0
@@ -696,7 +703,70 @@ def windows():
     return case
 
 
-RUNS = [workload, locked, idle, resets, host, frame_errors, modes, profile, bist, acquire, windows]
+# The AFE keeps afe_clk running and sends pen words, marker errors and ghost
+# markers while CTRL.AFE_RUN is 0, and the receiver must take none of them.
+# Before the stop the receiver is in step with the AFE, so one that only held
+# its count would take the words before the first marker after AFE_RUN rises
+# and see that marker early.
+STOPPED_PRE_MARKER = 45
+STOPPED_GHOST_AFTER = 20
+
+
+def afe_stopped():
+    pen = search_pen(101, carrier=1)
+    case = search_case("afe_stopped", pen, 102)
+    case.event(srx.OP_AFE_FREE, data=1)
+    case.bursts(2)
+    case.until_idle()
+    case.write(CTRL, CTRL_RUN | (AFE_GAIN << 12))
+    stop = case.index
+    held = case.afe.electrode
+    bursts = len(case.chip.bursts)
+
+    # Stopped, with the clock running. Invalid words come first in case the
+    # receiver's gate closes a few words late.
+    case.afe.pause(16)
+    case.send(16)
+    until_electrode(case, (60,))
+    case.afe.force_marker()
+    case.send(200)
+    until_electrode(case, (1,))
+    case.afe.force_marker()
+    case.afe.inject([(0, 1, 0x7FF), (0, 0, 0x123)])
+    case.send(300)
+
+    # A forced marker sets the AFE's count so that the first marker after the
+    # wake-up opens the windows on the pen's bursts
+    tip_start = case.chip.registers[TIP_START]
+    lead = ELECTRODES + 1
+    marker = pen.start - tip_start
+    while marker < max(case.index + lead, stop + 2 * PERIOD):
+        marker += PERIOD
+    case.send(marker - lead - case.index)
+    case.afe.force_marker()
+    case.send(ELECTRODES - STOPPED_PRE_MARKER)
+    for address in (STATUS, IRQ_STATUS, ERRORS, BURST_COUNT, TIP_START, LOOP_STATE):
+        case.read(address)
+    assert len(case.chip.bursts) == bursts and case.chip.errors_frame == 0
+
+    # Wake-up, with a ghost marker among the words before the first marker
+    case.write(CTRL, run_ctrl())
+    case.send(STOPPED_GHOST_AFTER)
+    case.afe.inject([(0, 1, 0x055)])
+    case.send(STOPPED_PRE_MARKER - STOPPED_GHOST_AFTER + 1)
+    assert case.index == marker and case.afe.electrode == 0
+    assert (held + STOPPED_PRE_MARKER) % ELECTRODES != 0
+    first = case.until_open()
+    case.bursts(4)
+    case.end()
+    assert first.open_index == marker + tip_start
+    assert case.chip.errors_frame == 0
+    check_winners(case, pen)
+    return case
+
+
+RUNS = [workload, locked, idle, resets, host, frame_errors, modes, profile, bist, acquire, windows,
+        afe_stopped]
 
 
 def describe(case):

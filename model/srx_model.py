@@ -147,10 +147,11 @@ OP_CHIP_RESET = 0x03
 OP_READ = 0x04
 OP_BIST = 0x05
 OP_LATENCY = 0x06
+OP_AFE_FREE = 0x07
 OP_STREAMING_WRITE = 0x80
 OP_END = 0xFF
 
-PAUSED_OPS = (OP_WRITE, OP_CHIP_RESET, OP_READ, OP_BIST)
+PAUSED_OPS = (OP_WRITE, OP_CHIP_RESET, OP_READ, OP_BIST, OP_AFE_FREE)
 
 # Registers whose value the detector changes after the tip window, so a host
 # read must not land while it is at work.
@@ -397,6 +398,7 @@ class Chip:
         self.quiet_words_until = -1
         self.invalid_words_until = -1
         self.streaming_resets = {}
+        self.afe_free = False
         self.power_on()
 
     # RESETS
@@ -575,7 +577,14 @@ class Chip:
             self.timer = 0
         if changed & CTRL_PROFILE_HOLD and self.detector_busy():
             raise ModelError("PROFILE_HOLD changed while a snapshot may be in progress")
+        if changed & CTRL_AFE_RUN and self.burst is not None:
+            raise ModelError("AFE_RUN changed inside a burst")
         self.registers[CTRL] = new
+
+        # Setting AFE_RUN restarts reception as a receiver reset does
+        if changed & CTRL_AFE_RUN and new & CTRL_AFE_RUN:
+            self.receiver.reset()
+            self.timer = 0
 
         if changed & CTRL_DP_RESET:
             if new & CTRL_DP_RESET:
@@ -709,6 +718,8 @@ class Chip:
             self.bist()
         elif op == OP_LATENCY:
             pass
+        elif op == OP_AFE_FREE:
+            self.afe_free = bool(data & 1)
         else:
             raise ModelError("unknown event op 0x%02X" % op)
         return None
@@ -718,7 +729,10 @@ class Chip:
     def word(self, valid, frame, data):
         index = self.index
         if not self.ctrl(CTRL_AFE_RUN):
-            raise ModelError("word %d sent while afe_run is low" % index)
+            if not self.afe_free:
+                raise ModelError("word %d sent while afe_run is low" % index)
+            self.index = index + 1
+            return
         if valid and index < self.invalid_words_until:
             raise ModelError("valid word %d while a streaming AFE_RESET may land" % index)
         if valid and frame and index < self.quiet_words_until:

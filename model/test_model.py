@@ -10,7 +10,7 @@ import gen_cases
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 RUN_NAMES = ["workload", "locked", "idle", "resets", "host", "frame_errors", "modes", "profile",
-             "bist", "acquire", "windows"]
+             "bist", "acquire", "windows", "afe_stopped"]
 
 
 # NCO
@@ -424,6 +424,46 @@ def test_timer_holds_while_run_is_low():
     start = chip.index
     run_words(chip, frames_from(50, 10))
     assert [burst.open_index for burst in chip.bursts] == [8 + 5, start + 5]
+
+
+def test_words_refused_while_afe_stopped():
+    chip = Chip(small_setup(tip_start=500))
+    run_words(chip, frames_from(120, 20))
+    chip.write(srx.CTRL, srx.CTRL_RUN)
+    with pytest.raises(ModelError):
+        chip.word(1, 0, 100)
+
+
+def test_words_ignored_while_afe_run_is_low():
+    chip = Chip(small_setup(tip_start=5))
+    chip.apply(srx.OP_AFE_FREE, data=1)
+    run_words(chip, frames_from(120, 8 + 400))
+    chip.write(srx.CTRL, srx.CTRL_RUN)
+    run_words(chip, frames_from(16, 600) + [(1, 1, 0), (1, 1, 0), (0, 1, 0)])
+    assert len(chip.bursts) == 1 and chip.errors_frame == 0
+    chip.write(srx.CTRL, srx.CTRL_RUN | srx.CTRL_AFE_RUN)
+    wake = chip.index
+    run_words(chip, frames_from(100, 28 + 10))
+    assert [burst.open_index for burst in chip.bursts] == [8 + 5, wake + 28 + 5]
+    assert chip.errors_frame == 0
+
+
+def test_afe_run_restarts_reception():
+    chip = Chip(small_setup(tip_start=500))
+    run_words(chip, frames_from(120, 8 + 300))
+    chip.write(srx.CTRL, srx.CTRL_RUN)
+    chip.write(srx.CTRL, srx.CTRL_RUN | srx.CTRL_AFE_RUN)
+    wake = chip.index
+    run_words(chip, frames_from(80, 48 + 501))
+    assert [burst.open_index for burst in chip.bursts] == [wake + 48 + 500]
+    assert chip.errors_frame == 0
+
+
+def test_afe_run_in_a_burst_is_refused():
+    chip = Chip(small_setup(tip_start=5))
+    run_words(chip, frames_from(120, 8 + 50))
+    with pytest.raises(ModelError):
+        chip.write(srx.CTRL, srx.CTRL_RUN)
 
 
 def test_status_fields_and_datapath_reset():

@@ -70,6 +70,7 @@ module srx_tb;
   // BENCH SETTINGS
   localparam real AFE_CLK_DELAY_NS = 3.3;
   localparam real AFE_DRIVE_NS = 2.0;
+  localparam int AFE_FILL_WORDS = 8;
   localparam real SPI_HALF_NS = 50.0;
   localparam real SPI_LEAD_NS = 60.0;
   localparam real SPI_GAP_NS = 100.0;
@@ -195,7 +196,23 @@ module srx_tb;
   logic afe_fast = 1'b0;
   always @(afe_conv_clk) conv_delayed <= #(AFE_CLK_DELAY_NS) afe_conv_clk;
   always @(osc_clk) osc_delayed <= #(AFE_CLK_DELAY_NS) osc_clk;
-  assign afe_clk = afe_fast ? osc_delayed : conv_delayed;
+
+  // The AFE takes afe_run on each rising edge of afe_conv_clk. The pin itself
+  // changes on that edge, so its level is sampled on the falling edge before.
+  // A stopped AFE holds afe_clk low. The gate moves on a rising edge of
+  // afe_conv_clk, where the delayed clock is still low, so no short pulse
+  // appears. With afe_free set the clock runs whatever afe_run does.
+  logic run_level = 1'b0;
+  logic afe_converting = 1'b0;
+  logic afe_free = 1'b0;
+  int fill_left = 0;
+  always @(negedge afe_conv_clk) run_level = (afe_run === 1'b1);
+  always @(posedge afe_conv_clk) afe_converting = run_level;
+  assign afe_clk = (afe_fast ? osc_delayed : conv_delayed) & (afe_converting | afe_free);
+
+  // The first words after a restart carry afe_valid low while the AFE's
+  // pipeline fills, which also gives the receiver its clock before the first word.
+  always @(posedge afe_converting) if (!afe_free) fill_left = AFE_FILL_WORDS;
 
   // WATCHDOG
   initial begin
@@ -400,7 +417,7 @@ module srx_tb;
           event_count = i;
           break;
         end
-        if (!(op inside {8'h00, 8'h80, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06})) begin
+        if (!(op inside {8'h00, 8'h80, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07})) begin
           fail($sformatf("%s line %0d has the unknown op 0x%02h", path, i, op));
           ok = 0;
         end
@@ -451,6 +468,7 @@ module srx_tb;
   source_t afe_source = SOURCE_IDLE;
   int unsigned words_sent = 0;
   int unsigned word_gate = 0;
+  bit word_on_bus = 1'b0;  // sent, not yet captured
   logic [15:0] list_words[$];
 
   bit pen_on = 1'b1;
@@ -482,12 +500,15 @@ module srx_tb;
     pen_electrode = (pen_electrode + 1) % 128;
   endfunction
 
+  // Unless afe_free is set, a word is driven only while afe_run is high, so the
+  // word left on the pins when the clock stops is always an empty one.
   task automatic drive_word();
     logic [15:0] word;
     bit have;
     have = 1'b0;
     word = '0;
-    if (rst_n === 1'b1 && afe_run === 1'b1 && words_sent < word_gate) begin
+    if (fill_left > 0) fill_left--;
+    else if (rst_n === 1'b1 && (afe_run === 1'b1 || afe_free) && words_sent < word_gate) begin
       case (afe_source)
         SOURCE_VECTORS:
           if (words_sent < stream_count) begin
@@ -509,6 +530,7 @@ module srx_tb;
     afe_valid = have & word[15];
     afe_frame = have & word[14];
     afe_data = have ? word[11:0] : 12'h000;
+    word_on_bus = have;
     if (have) begin
       if (mark_armed && words_sent == mark_index) begin
         mark_cycle = cycle;
@@ -520,6 +542,7 @@ module srx_tb;
   endtask
 
   always @(posedge afe_clk) begin
+    word_on_bus = 1'b0;
     #(AFE_DRIVE_NS);
     drive_word();
   end
@@ -528,7 +551,14 @@ module srx_tb;
     afe_valid = 1'b0;
     afe_frame = 1'b0;
     afe_data = '0;
+    word_on_bus = 1'b0;
   end
+
+  // Switched on a rising edge of afe_conv_clk, where the delayed clock is low
+  task automatic set_afe_free(input bit free);
+    @(posedge afe_conv_clk);
+    afe_free = free;
+  endtask
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge osc_clk);
@@ -683,7 +713,7 @@ module srx_tb;
   task automatic pause_at(input int unsigned word);
     word_gate = word;
     wait_words(word);
-    @(posedge afe_clk);
+    wait (!word_on_bus);
     wait_cycles(SETTLE_CYCLES);
     reader_drain();
   endtask
@@ -804,6 +834,10 @@ module srx_tb;
           mark_armed = 1'b1;
           marks_set++;
         end
+        8'h07: begin
+          pause_at(index);
+          set_afe_free(data[0]);
+        end
         default: fail($sformatf("event %0d has the unknown op 0x%02h", e, op));
       endcase
     end
@@ -811,7 +845,7 @@ module srx_tb;
     resume();
     wait_words(stream_count);
     while (background_writes.size() != 0 || background_busy) @(posedge osc_clk);
-    @(posedge afe_clk);
+    wait (!word_on_bus);
     wait_cycles(2 * SETTLE_CYCLES);
     while (mark_armed || mark_pending || mark_busy) @(posedge osc_clk);
     reader_drain();
@@ -1683,7 +1717,7 @@ module srx_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "workload", "locked", "idle", "resets", "host", "frame_errors", "modes", "profile", "bist", "acquire",
-      "windows": ;
+      "windows", "afe_stopped": ;
       default: fatal($sformatf("unknown run '%s'", test_name));
     endcase
 
