@@ -86,8 +86,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+include flow/eco.mk
+
+# The hold ECO's database stands in for the density fill step, which the
+# platform leaves off (USE_FILL), so that step would only copy 5_route.odb.
+$(RESULTS)/6_final.gds: $(ECO_DB)
+	cp $(ECO_DB) $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 include flow/finish.mk
 

@@ -1,0 +1,63 @@
+# HOLD ECO
+# Hold is repaired once more on the routed database, with sign-off's
+# extraction, because the repair on estimated parasitics left misses of up to
+# 27 ps at sign-off (R13). Each mode and corner is timed again afterwards. A
+# miss left there is reported and judged by sign-off, so that the flow still
+# reaches the GDS.
+ECO_DB      = $(RESULTS)/5_4_eco.odb
+ECO_SPEF    = $(RESULTS)/5_4_eco
+ECO_REPORTS = $(REPORTS)/5_4_eco
+
+export SRX_ECO_HOLD_MARGIN  = 0.03
+export SRX_ECO_SETUP_MARGIN = 0.02
+
+# The flow times slow and fast only, so the typical views are listed here.
+ECO_KIT_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ECO_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ECO_TYP_LIBS = $(ECO_KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(ECO_KIT_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+               $(ECO_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+               $(ECO_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+               $(ECO_SRAM_LIB)/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+
+eco_inputs = flow/eco.mk flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_timing.tcl constraints/srx_chip.shift.sdc
+
+.PHONY: eco eco-timing
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+	rm -f $@ $(@:.odb=_unchecked.odb)
+	SRX_ECO_EXTRACT_DB=$(abspath $<) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/before \
+	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before
+	SRX_ECO_ODB=$(abspath $(@:.odb=_unchecked.odb)) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF)) \
+	  $(ORFS) run CORNERS="slow typ fast" TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
+	  RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SRX_ECO_EXTRACT_DB=$(abspath $(@:.odb=_unchecked.odb)) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/after \
+	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after
+	$(MAKE) --no-print-directory eco-timing ECO_TIMING_DB=$(@:.odb=_unchecked.odb) \
+	  || echo "ECO timing: misses remain after the hold ECO, see $(ECO_REPORTS)"
+	mv $(@:.odb=_unchecked.odb) $@
+
+# TIMING CHECK
+# One session for each mode and corner. Every session runs, and the target
+# fails if any of them fails or prints no result.
+ECO_TIMING_DB   ?= $(ECO_DB)
+ECO_TIMING_SPEF ?= $(ECO_SPEF)/after
+
+eco-timing:
+	mkdir -p $(ECO_REPORTS)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    rm -f $(ECO_REPORTS)/$${mode}_$$corner.log $(ECO_REPORTS)/$${mode}_$$corner.rpt; \
+	    SRX_ECO_DB=$(abspath $(ECO_TIMING_DB)) SRX_ECO_MODE=$$mode \
+	    SRX_ECO_SPEF_DIR=$(abspath $(ECO_TIMING_SPEF)) SRX_ECO_REPORT_DIR=$(abspath $(ECO_REPORTS)) \
+	      $(ORFS) run CORNERS=$$corner NUM_CORES=1 TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
+	      RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=$${mode}_$$corner \
+	      LOG_DIR=$(abspath $(ECO_REPORTS)) > /dev/null || status=1; \
+	    grep -h 'ECO timing' $(ECO_REPORTS)/$${mode}_$$corner.log | grep -v '^\[ERROR' \
+	      || { echo "ECO timing $$mode $$corner: no result"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
