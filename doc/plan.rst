@@ -618,6 +618,21 @@ register at the pins, and the memory clocks branch off the tree ahead of the
 clock gates, so the capture registers see the clock later than the memory
 does.
 
+Hold margins
+~~~~~~~~~~~~
+
+The flow repairs hold after the tree with 0.08 ns in hand at the slow and fast
+corners, on parasitics estimated from global routing. Those estimates overstate
+the wire delay of the clock tree, more on the root gate's long branches than on
+the balance's delay cells, so short paths between the two lost up to 0.19 ns
+once routed and R13 missed hold by 27 ps at the fast corner. The routed
+database therefore gets one more hold repair before the GDS, on parasitics
+extracted as sign-off extracts them (one extraction, with the capacitance
+scaled by 1.12, 1 and 0.88 for the slow, typical and fast corners). It keeps
+0.03 ns of hold and 0.02 ns of setup margin, places only the new delay cells,
+routes the touched nets again and then times each mode and corner in a session
+of its own.
+
 Report latency
 ~~~~~~~~~~~~~~
 
