@@ -140,7 +140,7 @@ exactly, and the faults it allowed were settled in the text.
    * - 19
      - The profile memory, put in the gap between the north lane memories, leaves 7 um to each of them and shuts the host region in, with two 7 um slots for its 161 or more nets.
      - high
-     - The profile memory stands at the top edge of the detector's region, 320 um below the north lane memories, and the host region is the column above it.
+     - The profile memory stands at the top edge of the detector's region, 320 um below the north lane memories, and the host region is the column from the gap down to the detector. The profile memory first stood under the gap and then, because it split the detector's logic (R15), moved to the region's east corner.
      - CI floorplan check: channels and pin faces; placed database of R14
    * - 20
      - The report FIFO (512 bits, about 32,500 um2 as scan flops) has no region, and the north gap alone cannot hold it with the register file.

@@ -556,12 +556,13 @@ south-west corner:
   lane tiles. The detector and the report FIFO, which the detector fills, take
   the core east of the west column, from the noise map's pins up to the north
   lane tiles (y 756 to 1,081).
-- The profile memory (R0) stands inside the detector's region at its top
-  edge, centred under the gap between the north lane memories (y 962 to 1,081,
-  320 um below them), with its pins down into the detector that writes it.
-- The register file and the SPI target take the column above the profile
-  memory, from y 1,081 up through the gap between the north lane memories to
-  the core edge, under the SPI pads (242 by 541 um).
+- The profile memory (R0) stands in the east corner of the detector's region,
+  against the core edge and the lane 1 tile, with its pins down into the
+  detector that writes it. In the middle of the region it split the
+  detector's logic (R15).
+- The register file and the SPI target take the column above the detector,
+  from y 1,081 up through the gap between the north lane memories to the core
+  edge, under the SPI pads (242 by 541 um).
 - The west column (x 0 to 274, y 537 to 1,085) holds the slot loop, the BIST
   and the clock and reset unit. It is next to the ``osc_clk`` pad, which keeps
   the root of the clock tree and the BIST's path to the south memories short.

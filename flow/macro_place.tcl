@@ -74,11 +74,15 @@ set noise_y [snap [expr { $south_top + 2 * $halo + $lane_depth }] [$core yMin] $
 place_sram [dict get $macros noise] $noise_x $noise_y MX
 
 # PROFILE MEMORY, PINS DOWN
-# The profile memory stands in the detector's region under the gap between
-# the north lane macros, pins down into the detector that writes it. The
-# host interface, which reads it, is above it in the gap.
+# The profile memory stands in the east corner of the detector's region, pins
+# down into the detector that writes it. In the middle of the region (R15) it
+# split the detector's logic, whose nets then ran round it: 900 um of wire on
+# a path that missed setup by 4.4 ns after routing.
 set detector_top [snap [expr { $north_y - 2 * $halo - $lane_depth }] [$core yMin] $row_height]
-set profile_x [snap [expr { ([$core xMin] + [$core xMax] - $profile_width) / 2 }] [$core xMin] $site_width]
+set profile_x [snap [expr { [$core xMax] - $profile_width }] [$core xMin] $site_width]
+if { $profile_x + $profile_width > [$core xMax] } {
+  set profile_x [expr { $profile_x - $site_width }]
+}
 place_sram [dict get $macros profile] $profile_x [expr { $detector_top - $profile_height }] R0
 
 # CHANNELS

@@ -146,14 +146,14 @@ for { set lane 0 } { [dict exists $macros lane$lane] } { incr lane } {
 
 # DETECTOR
 # The detector stands on the noise map's pins and reaches east to the core
-# edge, up to the north lane tiles, around the profile memory. The report
-# FIFO, which the detector fills, shares its region.
+# edge, up to the north lane tiles, with the profile memory in its east
+# corner. The report FIFO, which the detector fills, shares its region.
 set edge [add_read_strip noise_read [dict get $macros noise] $halo]
 make_box_region detector {u_core.u_detector. u_core.u_report_fifo.} [$noise_box xMin] $edge [$core xMax] $detector_top
 
 # HOST INTERFACE
 # Register file and SPI target take the gap between the two north macros, down
-# to the profile memory, under the SPI pads.
+# to the detector, under the SPI pads.
 set west_box [[dict get $macros lane0] getBBox]
 set east_box [[dict get $macros lane1] getBBox]
 make_box_region host {u_core.u_regfile. u_core.u_spi.} [expr { [$west_box xMax] + $halo }] \
