@@ -65,6 +65,74 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+# LONG CLOCK NETS
+# Where the always-on registers are few and far apart, the tree left leaf
+# nets of up to 2 mm behind one buffer, and sign-off saw clock slews of 414 ps
+# at the typical corner (R16). Loads more than 400 um from the driver get a
+# buffer of their own for each group of them within 400 um of each other.
+set reach [expr { 400 * [$block getDbUnitsPerMicron] }]
+set clock_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] < 2 * $reach } {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance > $reach } {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  set far [lsort -real -decreasing -index 3 $far]
+  while { [llength $far] > 0 } {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $reach } {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set location [list [ord::dbu_to_microns [expr { $sum_x / [llength $group] }]] \
+      [ord::dbu_to_microns [expr { $sum_y / [llength $group] }]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers
+    incr clock_buffers
+  }
+}
+utl::report "Buffers on long clock nets: $clock_buffers"
+
+# DATA NETS
+# Sign-off's extraction found one flop output at 323 fF against 300 (R16).
+log_cmd repair_design -cap_margin 10 -slew_margin 10
+
 log_cmd repair_timing -hold -hold_margin $::env(SRX_ECO_HOLD_MARGIN) \
   -setup_margin $::env(SRX_ECO_SETUP_MARGIN) -verbose
 
