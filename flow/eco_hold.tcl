@@ -2,10 +2,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set start [clock seconds]
-set stem 5_4_eco
+set stem 5_4_eco_round$::env(SRX_ECO_ROUND)
 
 # DESIGN
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(SRX_ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SRX_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -20,9 +20,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_half]
 set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_core]
 
 # PARASITICS
-# Sign-off's extraction of the routed database, from a session of its own.
+# Sign-off's extraction of the input database, from a session of its own.
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $::env(SRX_ECO_SPEF_DIR)/before/$corner.spef
+  read_spef -corner $corner $::env(SRX_ECO_SPEF_IN)/$corner.spef
 }
 
 proc report_corners { label } {
