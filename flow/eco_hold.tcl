@@ -70,9 +70,11 @@ global_route -start_incremental
 # nets of up to 2 mm behind one buffer, and sign-off saw clock slews of 414 ps
 # at the typical corner (R16). Loads more than 400 um from the driver get a
 # buffer of their own for each group of them within 400 um of each other.
+# Only the first round splits, because the new buffers stand far from their
+# drivers in turn.
 set reach [expr { 400 * [$block getDbUnitsPerMicron] }]
 set clock_buffers 0
-foreach net [$block getNets] {
+foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
   if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] < 2 * $reach } {
     continue
   }
