@@ -627,12 +627,16 @@ corners, on parasitics estimated from global routing. Those estimates overstate
 the wire delay of the clock tree, more on the root gate's long branches than on
 the balance's delay cells, so short paths between the two lost up to 0.19 ns
 once routed and R13 missed hold by 27 ps at the fast corner. The routed
-database therefore gets one more hold repair before the GDS, on parasitics
-extracted as sign-off extracts them (one extraction, with the capacitance
-scaled by 1.12, 1 and 0.88 for the slow, typical and fast corners). It keeps
-0.03 ns of hold and 0.02 ns of setup margin, places only the new delay cells,
-routes the touched nets again and then times each mode and corner in a session
-of its own.
+database therefore gets two more rounds of repair before the GDS, each on
+parasitics extracted as sign-off extracts them (one extraction, with the
+capacitance scaled by 1.12, 1 and 0.88 for the slow, typical and fast corners).
+The first round also gives a buffer to each group of clock loads more than
+400 um from their driver, because the sparse always-on registers left leaf
+nets of up to 2 mm, and repairs capacitance and slew on the data nets. Both
+rounds keep 0.03 ns of hold and 0.02 ns of setup margin, place only the new
+cells and route the touched nets again. The second round repairs the hold that
+the first round's clock buffers moved. Each mode and corner is then timed in a
+session of its own.
 
 Report latency
 ~~~~~~~~~~~~~~

@@ -169,11 +169,58 @@ Runs
      - 0.680
      - 44,128
      - leaf buffers
+   * - R14
+     - 9d499be
+     - global route; candidates at global placement (three rows with two memories swapped, corners at two densities)
+     - +0.489 (placed, ideal clocks)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 0.621 (placed)
+     - 43,474 (after the tree)
+     - corner floorplan
+   * - R15
+     - e09afc2
+     - GDS; hold ECO and its timing check
+     - -4.377 (func, slow; detector nets round the profile memory)
+     - not summed
+     - +0.036
+     - 0
+     - not run
+     - not measured
+     - not counted
+     - power enables
+   * - R16
+     - 644ef75
+     - GDS with seal ring and fill; whole sign-off run without DRC; project checks
+     - +0.450 (func, slow)
+     - 0
+     - +0.014 (func, fast)
+     - 0
+     - not run (LVS clean)
+     - 0.681
+     - 43,736
+     - profile corner
+   * - R18
+     - 0f16d36
+     - make signoff, R13's design: GDS, whole sign-off run with DRC, project checks
+     - +0.050 (func, slow)
+     - 0
+     - -0.027 (func, fast; 16 endpoints)
+     - 0
+     - 0 (clean, 863 rules); LVS clean
+     - 0.680
+     - 44,128
+     - make signoff of R13
 
-Figures are sign-off's for R04, R06, R07, R08, R10, R12 and R13 (extracted parasitics,
-one corner a session), and the flow's own for R05, R09 and R11. Each record is ``rNN_*.rst`` in this
+Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 and R18
+(extracted parasitics, one corner a session), the hold ECO's own timing check
+(the same extraction and sessions) for R15, and the flow's own for R05, R09,
+R11 and R14. Each record is ``rNN_*.rst`` in this
 folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
-against. It is written by ``signoff run --record`` and was last written from
-R13's database.
+against. It is written by ``signoff run --record``. R18 failed that check
+because the file, written from R13's database, lacked eight figures that the
+sign-off command now records.
