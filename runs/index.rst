@@ -202,6 +202,17 @@ Runs
      - 0.681
      - 43,736
      - profile corner
+   * - R17
+     - 123732c
+     - GDS with seal ring and fill from R16's route; timing, clock, electrical, routing, power, IR and LVS groups; project checks
+     - +0.477 (func, slow)
+     - 0
+     - +0.029 (func, fast)
+     - 0
+     - not run (LVS clean)
+     - 0.683
+     - 43,833
+     - ECO clock nets
    * - R18
      - 0f16d36
      - make signoff, R13's design: GDS, whole sign-off run with DRC, project checks
@@ -214,13 +225,13 @@ Runs
      - 44,128
      - make signoff of R13
 
-Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 and R18
+Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16, R17 and R18
 (extracted parasitics, one corner a session), the hold ECO's own timing check
 (the same extraction and sessions) for R15, and the flow's own for R05, R09,
 R11 and R14. Each record is ``rNN_*.rst`` in this
 folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
-against. It is written by ``signoff run --record``. R18 failed that check
-because the file, written from R13's database, lacked eight figures that the
-sign-off command now records.
+against. It is written by ``signoff run --record`` and was last written from
+R17's database. R18 failed that check because the file, then written from
+R13's database, lacked eight figures that the sign-off command now records.

@@ -17,48 +17,51 @@ the ports and registers are in `doc/interface.rst`, the review table in
 
 ## Status
 
-The design is **not signed off**. `make signoff` runs from a clean checkout to
-the GDS with seal ring and fill, the hand-off views, the whole sign-off run in
-both modes and the project's checks. It was run as one command on the frozen
-RTL at 516a7aa (R08, 3 h 54 min, of which the DRC deck took 2 h 54 min) and
-again at 228d6bc (R12), which adds the clock balance after the tree, new
-metal fill and a BIST check in test mode. R13 (9f7a314, the flow and the
-timing checks only) keeps the balance's leaf buffers at full size. The misses
-below stand in
-`signoff/pending` with their causes. The RTL is frozen at 7f3bf47. Later RTL
-changes need a reason from a report, a review row or a failing test.
+The design is **not signed off**. The last whole `make signoff` from a clean
+checkout ran at 0f16d36 (R18, 3 h 53 min) on R13's design: DRC over the whole
+deck and LVS clean on the finished GDS, with hold at the fast corner, both port
+skews and the power ratios open. Since then the floorplan was rearranged (the
+lane memories in the corners, regions that fill the core, R14 to R16), the RTL
+got load enables and a receiver clock gate for the power ratios (R15), and the
+routed database gets a two-round hold ECO that also splits long clock nets
+(R17). R17 ran the flow to the GDS with seal ring and fill, sign-off's
+timing, clock, electrical, routing and power groups and the project's checks;
+R16, one step before it, ran every sign-off group but DRC. DRC was not run on
+the new floorplan. The misses stand in `signoff/pending` with their causes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R13 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.050 ns (R08: -0.263 ns on a scan input) | R13 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.53, +4.19; +3.10, +3.64, +3.69 ns | R13 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.038, -0.009, -0.027 ns (16 endpoints at fast, TNS -0.28 ns); R08: +0.008 ns | R13 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R12 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R12 |
-| Core utilization | 52% | 53.3% after placement | R13 |
-| Flops behind clock gates | at least 85% | 94.1% | R08 |
-| Cells | about 32,000 planned | 34,632 after synthesis, 44,128 routed | R13 |
-| Idle standard-cell power against full load | at most 15% | 17.9% (4.43 of 24.75 mW); R12 17.3% | R13 |
-| Locked standard-cell power against full load | at most 45% | 55.8% (13.81 of 24.75 mW) | R13 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.14% on VDD, 0.15% on VSS | R10 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.86 to 4.95 ns for the middle 98% (R07: 2.14 to 4.88 ns); memory clocks 1.80 to 2.11 ns | R13 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,209 and 1,210 flops a chain | R13 |
-| BIST run on the final netlist (gatesim) | passes | passes, with the test-mode check | R12 |
-| Detailed route | no violation | 0 violations, no antenna violation | R13 |
-| LVS | clean | clean | R08, R10 |
-| DRC with density, on the finished GDS | clean | R08: only `M2Fil.h` and `M3Fil.h` (2 windows each) of 863 rules; with the new fill R10 has no marker in the density, front-end, back-end, well and four extra-rule decks, two decks still running | R08, R10 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | bench 4bcd8b6 |
-| Line and branch coverage | 90% | 99.5% and 99.4% | bench 4bcd8b6 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R17 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.477 ns (R13: +0.050 ns) | R17 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.72, +3.14; +2.83, +3.74, +3.76 ns | R17 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.175, +0.086, +0.029 ns, both modes, after the hold ECO (R13: -0.027 ns at fast) | R17 |
+| Port skew at the port registers, both modes | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.18 and 0.70 ns (R13: 0.58 and 1.25 ns) | R17 |
+| Clock slew, capacitance | 150 ps at typical, 300 fF | 213 ps on 3 clock pins at typical (R16: 414 ps on 34); one flop output at 322.8 fF | R17 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R16 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R16 |
+| Core utilization | 52% | 53.4% after placement | R16 |
+| Largest square of the core with no logic cell | at most 300 um (floorplan target) | 220 um (R13: 430 um) | R16 |
+| Flops behind clock gates | at least 85% | 97.5% (R13: 94.1%) | R16 |
+| Cells | about 32,000 planned | 34,261 after synthesis, 43,833 routed | R17 |
+| Idle standard-cell power against full load | at most 15% | 11.9% (2.75 of 23.09 mW); R13 17.9% | R17 |
+| Locked standard-cell power against full load | at most 45% | 47.1% (10.87 of 23.09 mW); R16 46.5%, R13 55.8% | R17 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.13% (1.5 mV) | R17 |
+| Clock arrival of clk_core registers, slow corner | no bar | 3.15 to 4.71 ns for the middle 98%; memory clocks 1.76 to 1.94 ns | R17 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R17 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items | R16 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R17 |
+| Detailed route | no violation | 0 violations, no antenna violation | R17 |
+| LVS | clean | clean | R16, R17, R18 |
+| DRC with density, on the finished GDS | clean | clean over the whole deck (R13's design); not run on the new floorplan | R18 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | R16 |
+| Line and branch coverage | 90% | 99.8% and 99.5% | R16 |
 
 Open at this point, each with its cause in `signoff/pending` and in the run
-records: 16 hold misses of up to 27 ps at the fast corner, the port skew of
-the scan heads in functional mode (0.58 ns against 0.5) and of a clk_half
-register in shift mode (1.25 ns against 1.2), and both power ratios. The power
-ratios need RTL work: a first set of load enables on the always-on registers
-broke lane 1's legalization (R09) and was taken out. DRC, LVS and the
-function group were last run whole on R08 and R10; R13 ran the flow and the
-timing checks. The routing top-layer item stands open under a `tool:` row,
+records: the locked power ratio (47.1% against 45%), the clock slew of three
+always-on registers whose leaf net is still 1.6 mm long, and one flop output
+at 323 fF. Hold, setup and both port skews now pass. DRC and the function
+group's mutants and coverage were not run on R17; R16 ran every group but
+DRC, and R18, the last whole `make signoff`, ran on R13's design. The routing top-layer item stands open under a `tool:` row,
 because the check counts the port pins on the bond pads;
 `scripts/check_route_layers.py` shows that no signal wire leaves Metal1 to
 Metal5. The run table and the records are in `runs/`.
@@ -81,17 +84,19 @@ ci-flow`).
     make signoff
 
 rebuilds everything from a clean checkout to the GDS with seal ring and fill
-(`make final`, then `make finish`), writes the hand-off views to
+(`make final`, with the hold ECO on the routed database, then `make
+finish`), writes the hand-off views to
 `build/handoff/` (GDS, netlist, SPEF, the SDC of each mode, LEF and a Liberty
 model for each corner), runs the whole `signoff run`, and then the project's
 own checks: the scan shift simulation through every chain (`make
 scan-shift`, with `make scan-faults` planting chain faults that it must
 catch), the power ratios (`make power-ratios`), clock arrival and skew (`make
 clock-tree`), utilization (`make utilization`), the routing layers (`make
-route-layers`), the clock-gated share and the four-state reset check. It
-takes about four hours on eight threads (R08: 3 h 54 min), the flow about 50
-minutes and the DRC deck's two slowest extra-rule decks, which run on one core
-each, almost three hours.
+route-layers`), the clock-gated share, the four-state reset check and the
+proof of the shift-mode hold exceptions (`make shift-exceptions`). It takes
+about four hours on eight threads (R18: 3 h 53 min), the flow about an hour
+with the ECO and the DRC deck's two slowest extra-rule decks, which run on one
+core each, almost three hours.
 
 Tools that the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
@@ -110,7 +115,7 @@ not committed.
 | `tests/cases/` | generated bench vectors; `tests/xcheck/` the reset-check bench; `tests/scan/` the scan shift bench and its fault test |
 | `constraints/` | SDC per timing mode (`func`, `shift`) |
 | `flow/` | flow settings and hook scripts by stage |
-| `scripts/` | project checks (floorplan and scan chains, reset X, gated share, scan shift, power ratios, clock tree, routing layers) |
+| `scripts/` | project checks (floorplan, empty area and scan chains, reset X, gated share, scan shift, shift exceptions, power ratios and the per-unit power table, clock tree, routing layers) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, design review, verification |
 | `runs/` | run table, run records and layout pictures |
