@@ -25,8 +25,8 @@ lane memories in the corners, regions that fill the core, R14 to R16), the RTL
 got load enables and a receiver clock gate for the power ratios (R15), and the
 routed database gets a two-round hold ECO that also splits long clock nets
 (R17). R17 ran the flow to the GDS with seal ring and fill, sign-off's
-timing, clock, electrical, routing and power groups and the project's checks;
-R16, one step before it, ran every sign-off group but DRC. DRC was not run on
+timing, clock, electrical, routing, power, IR and LVS groups and the project's
+checks; R16, one step before it, ran every sign-off group but DRC. DRC was not run on
 the new floorplan. The misses stand in `signoff/pending` with their causes.
 
 | Target | Specification | Measured | Run |
@@ -61,8 +61,9 @@ records: the locked power ratio (47.1% against 45%), the clock slew of three
 always-on registers whose leaf net is still 1.6 mm long, and one flop output
 at 323 fF. Hold, setup and both port skews now pass. DRC and the function
 group's mutants and coverage were not run on R17; R16 ran every group but
-DRC, and R18, the last whole `make signoff`, ran on R13's design. The routing top-layer item stands open under a `tool:` row,
-because the check counts the port pins on the bond pads;
+DRC, and R18, the last whole `make signoff`, ran on R13's design. The routing
+top-layer item stands open under a `tool:` row, because the check counts the
+port pins on the bond pads;
 `scripts/check_route_layers.py` shows that no signal wire leaves Metal1 to
 Metal5. The run table and the records are in `runs/`.
 
