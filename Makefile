@@ -140,31 +140,54 @@ route-layers: $(RESULTS)/6_final.gds
 	python3 scripts/check_route_layers.py $(RESULTS)/6_final.def
 
 # HAND-OFF VIEWS
-# GDS with seal ring and fill, netlist, SPEF, the mode SDCs, LEF and one
-# Liberty model for each corner.
-HANDOFF = build/handoff
+# The views come from the final database, the reports and the SPEF of each
+# corner from the sign-off run, so 'make signoff' writes the reports after it.
+HANDOFF         = build/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_VIEWS   = srx_chip.gds srx_chip.v srx_chip.lef srx_chip.func.sdc srx_chip.shift.sdc \
+                  srx_chip_pinout.csv $(foreach corner,$(HANDOFF_CORNERS),srx_chip_$(corner).lib)
 
-.PHONY: handoff
-handoff: $(FINISH_GDS)
+.PHONY: handoff handoff-views handoff-reports
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-reports
+
+handoff-views: $(FINISH_GDS)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  SRX_HANDOFF_DIR=$(abspath $(HANDOFF)) $(ORFS) run CORNERS=$$corner \
+	for corner in $(HANDOFF_CORNERS); do \
+	  SRX_HANDOFF_DIR=$(abspath $(HANDOFF)) SRX_HANDOFF_SPEF_DIR=$(abspath $(ECO_SPEF))/after \
+	    $(ORFS) run CORNERS=$$corner TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
 	    RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
 	done
 	cp $(FINISH_GDS) $(HANDOFF)/srx_chip.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/srx_chip.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/srx_chip.spef
 	cp constraints/srx_chip.func.sdc constraints/srx_chip.shift.sdc $(HANDOFF)/
+	openroad -python -no_splash -threads 1 -exit flow/pinout.py \
+	  $(RESULTS)/6_final.odb doc/interface.rst $(HANDOFF)/srx_chip_pinout.csv
+	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff-views: no $$view"; exit 1; }; \
+	done && ls -l $(HANDOFF_VIEWS)
+
+# A report that the sign-off run did not write fails the target, and so does a
+# run on another database or GDS, or a SPEF other than the hold ECO's last
+# extraction, which the Liberty models read.
+handoff-reports:
+	python3 flow/handoff_reports.py --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_OUT) \
+	  --odb $(RESULTS)/6_final.odb --gds $(FINISH_GDS) --spef $(ECO_SPEF)/after \
+	  --power $(CHECKS_OUT)/power --corners "$(HANDOFF_CORNERS)" --out $(HANDOFF)
 
 # SIGN-OFF
 # From a clean checkout: the flow to the finished GDS, the hand-off views, the
-# whole sign-off run and the project's own checks. A failing check does not
-# stop the ones after it, and the target fails if any failed.
+# whole sign-off run, the project's own checks and then the hand-off reports,
+# which take the power of each operating mode from the power-ratio check. A
+# failing check does not stop the ones after it, and the target fails if any
+# failed.
 SIGNOFF_OUT    = build/signoff/srx_chip
-PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck shift-exceptions
+PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck \
+                 shift-exceptions handoff-reports
 
 .PHONY: signoff
-signoff: handoff image-route
+signoff: handoff-views image-route
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \

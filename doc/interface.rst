@@ -342,6 +342,8 @@ Control fields
   the receiver's clk_afe side in reset while 1. Registers, SPI and BIST are not
   affected.
 - PROFILE_HOLD: see "Profile snapshot".
+- A write to ``CTRL`` sets every field at once, so a write made for one field
+  must carry the current value of the others.
 
 Reports
 -------
@@ -392,21 +394,38 @@ bits 1 to 4.
 Where requests meet
 -------------------
 
+The core serves host requests one at a time, in the order of their
+transfers, so two host requests never meet. A host request can meet the
+datapath, BIST or a pin in the same core cycle, and a setting can change while
+a burst uses it. The outcome of each such case is given below.
+
 .. list-table::
    :header-rows: 1
 
-   * - Requests in one cycle
+   * - Requests
      - Outcome
-   * - report push and ``REPORT_LO`` pop
-     - both take place; with the FIFO full the pop is done first, so the push is kept
+   * - report push and ``REPORT_LO`` pop in one cycle
+     - both take place. With the FIFO full the pop is done first, so the push is kept. A ``REPORT_LO`` read pops only a report that was waiting when it was read
    * - report push with the FIFO full and no pop
      - the new report is dropped, ``ERRORS.DROP`` counts, IRQ DROP is set
-   * - host write to ``TIP_START`` and a slot loop correction
-     - the host write wins, the correction is lost
-   * - host write to ``ERRORS`` and a counted error
-     - the counters clear and the error is lost
-   * - host ``PROFILE_DATA`` read and a snapshot write
-     - the host read goes first, the snapshot write follows one cycle later
+   * - report push between a ``REPORT_HI`` and a ``REPORT_LO`` read
+     - a push never replaces the oldest report, so the two reads give one report if REPORT_READY was set before the ``REPORT_HI`` read. With the FIFO empty ``REPORT_HI`` reads zero, and a push before the ``REPORT_LO`` read makes that read return and remove the new report's low half
+   * - host write to ``TIP_START`` and a slot loop update
+     - a host write that lands after a winner select and before the loop writes ``TIP_START``, which it does within 30 core cycles, wins. The loop's correction or acquisition step for that burst is lost
+   * - host write to ``ERRORS`` and a counted error in one cycle
+     - the counters clear and the error is not counted. Its ``IRQ_STATUS`` bit is still set
+   * - host ``PROFILE_DATA`` read and a snapshot write in one cycle
+     - the host read goes first and returns the word as it was before that write. The snapshot write follows one cycle later
+   * - BIST start from the register and from the pin in one cycle
+     - one run
+   * - BIST start after a burst's winner select
+     - the winner and the loop decision stand. A report not yet written when BIST starts is not written, the noise update is skipped and ``PROFILE_BURST`` keeps its value
+   * - BIST with ``CTRL.PROFILE_HOLD`` set
+     - BIST overwrites the profile memory whatever the hold, so the held snapshot is lost
+   * - ``CTRL.DP_RESET`` set or released while BIST runs
+     - BIST runs on. The noise map is initialised once both have ended
+   * - host ``PROFILE_DATA`` read and a BIST start from the pin
+     - if BIST starts in the cycle in which the read samples its register or in the next one, the read returns zero or a stale word and still increments ``PROFILE_ADDR``. A BIST that starts later leaves the read as usual
    * - BIST start (register or pin) while BIST runs
      - ignored
    * - BIST and reception
@@ -421,6 +440,14 @@ Where requests meet
      - both FIFO pointers clear, the burst in progress is flagged invalid, and reception restarts at the next ``afe_frame`` after the release
    * - ``CTRL.AFE_RUN`` cleared during traffic
      - as ``CTRL.AFE_RESET``, with reception restarting at the next ``afe_frame`` after AFE_RUN is set again
+   * - ``CTRL.RUN`` cleared inside a burst
+     - the burst runs to the end of its ring window and is processed as usual. The burst timer is held at zero and no tip window opens until RUN is set again
+   * - write to ``CTRL`` or ``HYP_ENABLE`` in the cycle in which a tip window opens
+     - the new LOCKED, LOCK_HYP or ``HYP_ENABLE`` counts from the next burst
+   * - write to ``ROWS``, ``PRODUCT_SHIFT``, ``NOISE_PARAM``, ``NOISE_INIT``, ``SCORE_MIN``, ``BURST_PERIOD``, ``WINDOW``, ``LOOP_GAIN`` or an ``NCO_STEP`` register while a burst or its detector passes run
+     - these registers are not sampled at the tip window. ``ROWS`` is taken when the tip window ends, ``SCORE_MIN`` at the winner select and ``LOOP_GAIN`` during the loop decision. The others are used sample by sample or word by word, so the burst is processed partly with the old value and partly with the new one, and a ``WINDOW`` write can change the length of an open window. The host writes them while RUN is low, or between bursts once the detector has finished the last one
+   * - tip window that ends while the detector still works on the burst before
+     - the detector serves one burst at a time. With ``BURST_PERIOD`` at or above its least value this does not happen. With a shorter period the tip pass waits for the previous noise update, and later bursts can be lost without a report
 
 Profile snapshot
 ----------------

@@ -1,0 +1,482 @@
+Integration notes
+=================
+
+Tortona-SRX is one IHP SG13G2 die, 2,608 um square, with a ring of 60 pads
+around a 1,622 um core. It takes the sample stream of the AFE on the south
+side, forwards the AFE's conversion clock, and talks to the host over SPI on
+the north side. Scan, the oscillator clock and reset are on the west side, and
+the east side carries supplies only. Ports, registers and their behaviour are
+in the interface document, and we refer to it rather than repeat it. Measured
+figures name the run record that gave them.
+
+Pads and supplies
+-----------------
+
+All 60 pads are 80 um wide cells of the kit's I/O library, with the bond pad
+outside the cell. There are 40 signal pads, six VDD and six VSS pads for the
+core, and four IOVDD and four IOVSS pads for the I/O ring. Inputs are
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. All outputs are
+push-pull, ``irq_n`` included.
+
+Each row starts 320 um from the die corner and is 1,968 um long. It is cut
+into equal slots with one pad cell centred in each, which gives a pitch of
+82 um on the south side, 109.3 um on the west, 164 um on the north and 328 um
+on the east. The south row holds the AFE bus in the ball order of the AFE.
+Positions count west to east on the south and north sides and south to north
+on the west and east sides.
+
+.. csv-table::
+   :header: "Side", "Position", "Signal", "Direction", "Cell"
+   :widths: 8, 8, 16, 10, 24
+
+   South, 1, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``
+   South, 2, ``afe_gain[2]``, out, ``sg13g2_IOPadOut16mA``
+   South, 3, ``afe_gain[1]``, out, ``sg13g2_IOPadOut16mA``
+   South, 4, ``afe_gain[0]``, out, ``sg13g2_IOPadOut16mA``
+   South, 5, ``afe_run``, out, ``sg13g2_IOPadOut16mA``
+   South, 6, ``afe_conv_clk``, out, ``sg13g2_IOPadOut16mA``
+   South, 7, ``VDD``, supply, ``sg13g2_IOPadVdd``
+   South, 8, ``afe_data[11]``, in, ``sg13g2_IOPadIn``
+   South, 9, ``afe_data[10]``, in, ``sg13g2_IOPadIn``
+   South, 10, ``afe_data[9]``, in, ``sg13g2_IOPadIn``
+   South, 11, ``afe_data[8]``, in, ``sg13g2_IOPadIn``
+   South, 12, ``afe_data[7]``, in, ``sg13g2_IOPadIn``
+   South, 13, ``afe_data[6]``, in, ``sg13g2_IOPadIn``
+   South, 14, ``afe_clk``, in, ``sg13g2_IOPadIn``
+   South, 15, ``VSS``, supply, ``sg13g2_IOPadVss``
+   South, 16, ``afe_data[5]``, in, ``sg13g2_IOPadIn``
+   South, 17, ``afe_data[4]``, in, ``sg13g2_IOPadIn``
+   South, 18, ``afe_data[3]``, in, ``sg13g2_IOPadIn``
+   South, 19, ``afe_data[2]``, in, ``sg13g2_IOPadIn``
+   South, 20, ``afe_data[1]``, in, ``sg13g2_IOPadIn``
+   South, 21, ``afe_data[0]``, in, ``sg13g2_IOPadIn``
+   South, 22, ``afe_frame``, in, ``sg13g2_IOPadIn``
+   South, 23, ``afe_valid``, in, ``sg13g2_IOPadIn``
+   South, 24, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``
+   West, 1, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``
+   West, 2, ``VSS``, supply, ``sg13g2_IOPadVss``
+   West, 3, ``VDD``, supply, ``sg13g2_IOPadVdd``
+   West, 4, ``rst_n``, in, ``sg13g2_IOPadIn``
+   West, 5, ``osc_clk``, in, ``sg13g2_IOPadIn``
+   West, 6, ``test_mode``, in, ``sg13g2_IOPadIn``
+   West, 7, ``scan_en``, in, ``sg13g2_IOPadIn``
+   West, 8, ``scan_in[3]``, in, ``sg13g2_IOPadIn``
+   West, 9, ``scan_in[2]``, in, ``sg13g2_IOPadIn``
+   West, 10, ``scan_in[1]``, in, ``sg13g2_IOPadIn``
+   West, 11, ``scan_in[0]``, in, ``sg13g2_IOPadIn``
+   West, 12, ``scan_out[3]``, out, ``sg13g2_IOPadOut16mA``
+   West, 13, ``scan_out[2]``, out, ``sg13g2_IOPadOut16mA``
+   West, 14, ``scan_out[1]``, out, ``sg13g2_IOPadOut16mA``
+   West, 15, ``scan_out[0]``, out, ``sg13g2_IOPadOut16mA``
+   West, 16, ``VDD``, supply, ``sg13g2_IOPadVdd``
+   West, 17, ``VSS``, supply, ``sg13g2_IOPadVss``
+   West, 18, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``
+   North, 1, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``
+   North, 2, ``VDD``, supply, ``sg13g2_IOPadVdd``
+   North, 3, ``spi_sclk``, in, ``sg13g2_IOPadIn``
+   North, 4, ``spi_cs_n``, in, ``sg13g2_IOPadIn``
+   North, 5, ``spi_mosi``, in, ``sg13g2_IOPadIn``
+   North, 6, ``spi_miso``, out, ``sg13g2_IOPadOut16mA``
+   North, 7, ``irq_n``, out, ``sg13g2_IOPadOut16mA``
+   North, 8, ``bist_start``, in, ``sg13g2_IOPadIn``
+   North, 9, ``bist_done``, out, ``sg13g2_IOPadOut16mA``
+   North, 10, ``bist_fail``, out, ``sg13g2_IOPadOut16mA``
+   North, 11, ``VSS``, supply, ``sg13g2_IOPadVss``
+   North, 12, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``
+   East, 1, ``VDD``, supply, ``sg13g2_IOPadVdd``
+   East, 2, ``VSS``, supply, ``sg13g2_IOPadVss``
+   East, 3, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``
+   East, 4, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``
+   East, 5, ``VDD``, supply, ``sg13g2_IOPadVdd``
+   East, 6, ``VSS``, supply, ``sg13g2_IOPadVss``
+
+The table follows the pad order of the floorplan settings and the chip top.
+Bond pad coordinates are not listed, because the hand-off has no pinout read
+from the database yet (see "Open items").
+
+The supplies follow the kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Nominal
+     - Timed over
+     - Pads
+   * - VDD, VSS
+     - 1.2 V
+     - 1.08 V at 125 C to 1.32 V at -40 C
+     - 6 and 6
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 3.0 V to 3.6 V (I/O cell corners)
+     - 4 and 4
+
+No power-up order between VDD and IOVDD is specified, and none was analysed.
+The pins are defined only once both supplies are up and ``rst_n`` has been
+asserted.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Frequency
+     - Source and use
+   * - ``osc_clk``
+     - clk_core
+     - 115.2 MHz (8.68 ns)
+     - board oscillator, the whole core
+   * - ``afe_conv_clk``
+     - clk_conv
+     - 57.6 MHz
+     - core clock divided by two in the chip, forwarded to the AFE as its conversion clock
+   * - ``afe_clk``
+     - clk_afe
+     - 57.6 MHz
+     - returned by the AFE with its data, fixed phase of any value
+   * - ``spi_sclk``
+     - clk_spi
+     - up to 10 MHz
+     - host, SPI mode 0, idle low, runs only during transfers
+
+We time all clocks with 260 ps of setup and 50 ps of hold uncertainty. How
+much of it the jitter of the oscillator may take, and the duty cycle that
+``osc_clk`` needs, are not specified. ``osc_clk`` must run for the resets to
+be released and for SPI requests to be served.
+
+``afe_conv_clk`` is low while the core is in reset and starts when the core
+leaves it. ``afe_clk`` must have the same frequency as ``afe_conv_clk``. The
+receiver crosses it through a FIFO, which makes its phase
+irrelevant, but a faster clock fills the FIFO (the ``frame_errors`` bench run
+drives words at twice the rate to count overflows). The AFE may stop
+``afe_clk`` while ``afe_run`` is low, as the AFE model of the bench does in
+every run.
+
+Timing at the pins
+------------------
+
+The functional constraints model the board as a ``sg13g2_buf_4`` driving each
+input and 10 pF on each output. Delays below are at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Constraint
+     - Meaning for the other device
+   * - ``afe_data``, ``afe_valid``, ``afe_frame``
+     - rising edge of ``afe_clk``
+     - input delay 0 to 7.8 ns
+     - the AFE changes them no earlier than the edge and has them settled 7.8 ns after it
+   * - ``afe_run``, ``afe_gain``
+     - rising edge of ``afe_conv_clk``
+     - output delay 0 to 6.9 ns
+     - they change after the edge and are settled 6.9 ns before the next one. The AFE needs a setup time of 6.9 ns or less and a hold time of 0 ns or less
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising edge of ``spi_sclk``
+     - input delay 0 to 40 ns
+     - the host changes them no earlier than the edge and has them settled 40 ns after it
+   * - ``spi_miso``
+     - rising edge of ``spi_sclk``
+     - output delay 0 to 36 ns
+     - changed on the falling edge and settled 36 ns before the rising edge that samples it
+   * - ``rst_n``, ``bist_start``
+     - none
+     - 8.68 ns to the first synchronizer stage
+     - asynchronous, no setup or hold
+   * - ``irq_n``, ``bist_done``, ``bist_fail``
+     - none
+     - 8.68 ns from the launching register
+     - levels that the host or tester samples with its own clock
+
+The protocol rules on top of these, such as the lead of ``spi_cs_n`` before
+the first clock, are in the interface document (sections "AFE interface" and
+"SPI target").
+
+Setup and hold are met at all three corners in both modes (R17). The worst
+setup slack is +0.477 ns, in functional mode at the slow corner, and the
+worst hold slack +0.029 ns at the fast corner. The records give only the
+worst path of each mode and corner, and the slack left at the AFE and SPI pins
+is not recorded.
+
+Note that a mode 0 host changes ``spi_mosi`` on the falling edge, which at
+10 MHz is 50 ns after the rising edge. That is later than the 40 ns that the
+constraints assume, and the case has not been timed.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+each clock domain except the SPI shift logic. No minimum pulse width is specified. The bench holds
+``rst_n`` low for 20 core cycles with ``osc_clk`` running. The power-up
+sequence is:
+
+1. Bring up VDD and IOVDD with ``rst_n`` low, ``osc_clk`` running,
+   ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high.
+2. Release ``rst_n``. The core leaves reset two core cycles later and
+   ``afe_conv_clk`` starts. An SPI transfer that starts in the first cycle
+   after ``rst_n`` rises is already served.
+3. The datapath initialises the noise map and then sets
+   STATUS.NOISE_VALID. A burst that opens before that has no winner.
+4. Write the settings, then ``CTRL`` with AFE_RUN set. ``afe_run`` rises at
+   the next edge of the half-rate clock and the AFE starts to convert. The
+   receiver takes the first word with ``afe_frame`` high as electrode 0.
+5. Set RUN to start the burst timer.
+
+Each domain has its own reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Held in reset by
+     - Released
+   * - registers, SPI request side, BIST (clk_core)
+     - ``rst_n``
+     - two core cycles after ``rst_n`` rises
+   * - datapath, report FIFO, receiver read side (clk_core)
+     - ``rst_n`` or ``CTRL.DP_RESET``
+     - one core cycle after the core or after DP_RESET clears
+   * - ``afe_run`` and ``afe_gain`` registers (half-rate clock)
+     - ``rst_n``
+     - on edges of the half-rate clock, the pins low until then
+   * - receiver write side (clk_afe)
+     - ``rst_n``, ``CTRL.AFE_RESET``, ``CTRL.DP_RESET`` or ``CTRL.AFE_RUN`` low
+     - on edges of ``afe_clk``, with the write side's clock gated until then
+   * - SPI shift logic (clk_spi)
+     - ``rst_n`` or ``spi_cs_n`` high
+     - by the falling edge of ``spi_cs_n``
+
+``TIP_START`` and the read-write registers keep their values through DP_RESET
+and AFE_RESET. With ``test_mode`` high the synchronizers are bypassed and
+``rst_n`` resets every flop directly.
+
+In reset the outputs stand at fixed levels: ``afe_conv_clk``, ``afe_run``,
+``afe_gain``, ``spi_miso``, ``bist_done`` and ``bist_fail`` low, ``irq_n``
+high.
+
+Interrupt
+---------
+
+``irq_n`` is an active-low level. It is low while any bit of ``IRQ_STATUS``
+is set whose bit in ``IRQ_ENABLE`` is set, and after reset only REPORT is
+enabled. Because the pad drives both levels, the line cannot be shared with
+another device's open-drain interrupt without an external gate.
+
+The host reads ``REPORT_HI`` and then ``REPORT_LO`` while ``irq_n`` is low,
+as the bench does. REPORT clears by itself once the report FIFO is empty, and
+the other bits are cleared by writing 1. From the last ring sample at the AFE
+pins to ``irq_n`` falling the bench measured 463 core cycles against 640
+(bench ``workload``, R16). In test mode the interrupt is not defined.
+
+Scan
+----
+
+Every flop is a scan flop, stitched after placement into four chains of
+1,221 or 1,222 flops each (R17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - From ``scan_in[n]`` to ``scan_out[n]``, in order
+     - Lockup latches
+   * - 0
+     - ``spi_sclk`` falling edge, ``spi_sclk``, ``osc_clk``
+     - one, from ``spi_sclk`` to ``osc_clk``
+   * - 1, 2
+     - ``osc_clk``
+     - none
+   * - 3
+     - ``osc_clk``, the half-rate domain, ``afe_clk``
+     - two, one at each change of clock
+
+A lockup latch (``sg13g2_dllrq_1``, named after the flop before it with a
+``_lockup`` suffix) sits where a chain passes from one clock to another on the same
+edge. The step from falling-edge to rising-edge flops in chain 0 is a half
+cycle and needs none. R04 and R06 counted three latches, as the table
+expects. Later records do not give the count, and ``make scan-chains`` prints
+the chain report of the build with each chain's length, order and latches.
+
+For shift, the tester provides:
+
+- ``test_mode`` and ``scan_en`` high, ``rst_n`` high, ``spi_cs_n`` low and
+  ``bist_start`` low. The SPI shift registers are reset while ``spi_cs_n`` is
+  high, in test mode as well.
+- ``osc_clk``, ``afe_clk`` and ``spi_sclk`` in phase at up to 25 MHz (40 ns).
+- inputs that change 0 to 16 ns after the rising edge. The outputs are valid
+  from 16 ns before the next rising edge, and ``spi_miso`` from 16 ns before
+  the next falling edge.
+
+In test mode the clock gates are open, the half-rate domain and
+``afe_conv_clk`` run on ``osc_clk``, the reset synchronizers are bypassed and
+the read data of the memories is forced to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift result
+     - Value
+     - Run
+   * - shift through all four chains in simulation of the final netlist
+     - passes
+     - R17
+   * - setup WNS at 25 MHz, slow, typical, fast
+     - +2.83, +3.74, +3.76 ns
+     - R17
+   * - hold WNS, slow, typical, fast
+     - +0.175, +0.086, +0.029 ns
+     - R17
+   * - shift-mode hold exceptions proven on the final netlist
+     - 273 pins of 3 exceptions
+     - R17
+
+Only shift is constrained. There is no capture-mode constraint set and no
+ATPG pattern set, and capture timing and fault coverage are not known.
+
+Memory BIST
+-----------
+
+BIST runs March C- over all six memories, and it can be started two ways:
+
+- From SPI, by a write to ``CTRL`` with BIST_START set and the other fields at
+  their current values. STATUS.BIST_BUSY, BIST_DONE and BIST_FAIL,
+  ``BIST_RESULT`` (one bit per memory) and IRQ BIST report the run.
+- From the pins, by a rising edge on ``bist_start``. ``bist_done`` rises when
+  the run ends and ``bist_fail`` with it if any memory failed. Both hold until
+  the next start or reset. A pin held high through reset does not start a
+  run at the release. A tester can run BIST with ``osc_clk``, ``rst_n``,
+  ``bist_start``, ``bist_done`` and ``bist_fail`` alone.
+
+``test_mode`` must be low, because with it high the memories read zero and
+all of them are reported failing. The interface document bounds the length of
+a run. The bench prints the cycle count of each run, but no run record keeps
+it. BIST overwrites all memories, bursts that overlap it have no winner, and
+the noise map is initialised again afterwards.
+
+The datasheet of the memories forbids an access in the cycle before and after
+BIST_EN changes, which a start in the middle of a window breaks (design
+review, row 23). A tester that keeps RUN low and waits for NOISE_VALID before
+it starts BIST avoids the window case.
+
+Power and IR drop
+-----------------
+
+The power-ratio check gives standard-cell power at the typical corner, with
+the extracted parasitics and the gate-level activity of the bench runs
+(the plan, section "Operating modes"). Memories and pads are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Standard-cell power
+     - Against full load
+     - Limit
+     - Run
+   * - search, full load (bench ``workload``)
+     - 23.09 mW
+     - 100%
+     -
+     - R17
+   * - locked (bench ``locked``)
+     - 10.87 mW
+     - 47.1%
+     - 45%
+     - R17
+   * - idle at the 120 Hz wake-up schedule (bench ``idle``)
+     - 2.75 mW
+     - 11.9%
+     - 15%
+     - R17
+   * - scan shift, BIST
+     - not measured
+     -
+     -
+     -
+
+The power check of sign-off runs the ``workload`` bench on the final netlist
+and counts all instances, memories and pads included. It gives 28.46 mW at
+the typical corner for the database of R17. The split between VDD and IOVDD
+was not recorded, and the supply currents are not known.
+
+The static IR drop at full-load power, fed from the supply pads, is 0.13%
+(1.5 mV) against 1.6% (R17). Dynamic drop, the IOVDD ring and current density
+were not analysed, and the current of the pads themselves is left out of the
+drop.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff/``, and ``make signoff``
+runs it after the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use
+   * - ``srx_chip.gds``
+     - the routed chip with seal ring and fill
+     - mask data, DRC and LVS
+   * - ``srx_chip.v``
+     - final netlist with scan chains, hold and clock buffers
+     - gate-level simulation (scan shift, BIST, power activity), LVS and equivalence
+   * - ``srx_chip.spef``
+     - the flow's extraction of the final database, one file
+     - timing and power with parasitics
+   * - ``srx_chip.func.sdc``, ``srx_chip.shift.sdc``
+     - constraints of the functional and shift modes
+     - timing of each mode
+   * - ``srx_chip.lef``
+     - abstract of the die with its pins and blocked layers
+     - placing the die in a package or a larger layout
+   * - ``srx_chip_slow.lib``, ``srx_chip_fast.lib``
+     - timing models of the chip in functional mode at the slow and fast corners, both from the one extraction
+     - timing of the board or system around the chip
+
+The last recorded runs of ``make handoff`` are R13 and R18, both on the
+design of R13. R16 and R17 ran the flow to the finished GDS without it, and no
+view of the current floorplan has been handed off yet.
+
+``make handoff`` does not write these views yet:
+
+- a typical-corner Liberty model and a SPEF for each corner
+- a pinout with bond pad coordinates read from the database
+- timing reports for each mode and corner, which the timing check of the hold
+  ECO and sign-off write in their build folders
+- a power report for each mode, which the power-ratio check writes in its
+  build folder
+- the IR report, which sign-off writes in its build folder
+
+Open items
+----------
+
+- The chip is not signed off. The last whole ``make signoff`` ran on the
+  design of R13 (R18), and DRC has not been run since the floorplan changed
+  in R14.
+- Locked power is 47.1% of full load against 45% (R17).
+- Three always-on clock pins see 213 ps of slew at the typical corner against
+  150 ps, and one flop output (``rx_active``) drives 322.8 fF against 300 fF
+  (R17).
+- The routing top-layer item of sign-off stands open as a tool problem,
+  because it counts the port pins on the bond pads. The route-layer check of
+  the project finds no signal wire above Metal5.
+- The mutant and coverage checks last ran on R16.
+- The hand-off lacks the views listed above.
+- Capture-mode constraints and ATPG patterns do not exist.
+- Supply sequencing, oscillator jitter and duty cycle, and the least
+  ``rst_n`` pulse are not specified. The ``spi_mosi`` timing of a mode 0 host
+  is not covered by the constraints.
+- Several outcomes that the interface document gives under "Where requests
+  meet" are read from the RTL and not exercised by any bench run. Among them
+  are a W1C write and an event in one cycle, an ``ERRORS`` write and a
+  counted error in one cycle, a ``TIP_START`` write against the update of the
+  loop, and BIST starts that meet a ``PROFILE_DATA`` read or a burst after its
+  winner select.

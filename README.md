@@ -13,7 +13,8 @@ and reports to the host over SPI. The chip is one flat level, `srx_chip`: a
 
 The specification is `doc/plan.rst` (with the floorplan, clocks and budgets),
 the ports and registers are in `doc/interface.rst`, the review table in
-`doc/design_review.rst` and the test plan in `doc/verification.rst`.
+`doc/design_review.rst`, the test plan in `doc/verification.rst` and the notes
+for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
@@ -86,18 +87,51 @@ ci-flow`).
 
 rebuilds everything from a clean checkout to the GDS with seal ring and fill
 (`make final`, with the hold ECO on the routed database, then `make
-finish`), writes the hand-off views to
-`build/handoff/` (GDS, netlist, SPEF, the SDC of each mode, LEF and a Liberty
-model for each corner), runs the whole `signoff run`, and then the project's
-own checks: the scan shift simulation through every chain (`make
+finish`), writes the hand-off views to `build/handoff/` (`make
+handoff-views`), runs the whole `signoff run`, and then the project's own
+checks: the scan shift simulation through every chain (`make
 scan-shift`, with `make scan-faults` planting chain faults that it must
 catch), the power ratios (`make power-ratios`), clock arrival and skew (`make
 clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check and the
-proof of the shift-mode hold exceptions (`make shift-exceptions`). It takes
+proof of the shift-mode hold exceptions (`make shift-exceptions`), and last
+adds the reports to the hand-off (`make handoff-reports`). It takes
 about four hours on eight threads (R18: 3 h 53 min), the flow about an hour
 with the ECO and the DRC deck's two slowest extra-rule decks, which run on one
 core each, almost three hours.
+
+    make handoff
+
+writes the hand-off into `build/handoff/` from the final database and from
+the last sign-off run, which `make signoff` leaves in `build/signoff/srx_chip`
+(`SIGNOFF_OUT`). The database gives the GDS with seal ring and fill, the final
+netlist, the SDC of each mode, the LEF, a Liberty model of the func mode at
+the slow, typical and fast corners, and the pinout. The sign-off run gives the
+SPEF of each corner and, under `reports/`, the timing reports of each mode and
+corner, the power report, the IR drop report of each core supply net and its
+`report.json`.
+
+| File | Contents |
+|---|---|
+| `srx_chip.gds`, `srx_chip.v`, `srx_chip.lef` | finished GDS, final netlist, abstract |
+| `srx_chip.func.sdc`, `srx_chip.shift.sdc` | constraints of each mode |
+| `srx_chip_slow.lib`, `_typ.lib`, `_fast.lib` | timing models, func mode |
+| `srx_chip_slow.spef`, `_typ.spef`, `_fast.spef` | sign-off parasitics |
+| `srx_chip_pinout.csv` | every pad with its side, order along the side, bond pad centre, pad cell, port, direction, clock and function |
+| `reports/timing/MODE_CORNER/` | setup, hold, slew, capacitance, fanout and pulse width |
+| `reports/power_func.rpt`, `power_func_instances.tsv` | sign-off's power figures and the power of each instance |
+| `reports/power_full.rpt`, `_locked.rpt`, `_stopped.rpt`, `_scan.rpt` | power at full load, in locked tracking, in the stopped idle window and in scan shift, from the bench's activity on the final netlist (`make power-ratios`) |
+| `reports/ir_VDD.rpt`, `ir_VSS.rpt` | static IR drop |
+| `reports/signoff_report.json` | verdict, figures and items of the sign-off run |
+
+The pinout takes each signal's direction, clock and function from the port
+table of the interface document, and the target fails where the table and the
+database disagree. The target also fails if a report is missing, if the
+sign-off run read another database or GDS, if a timing report's worst slack
+is not the sign-off figure, or if a SPEF differs from the hold ECO's last
+extraction, from which the Liberty models are made. Sign-off analyses power in
+the func mode only. The power of each operating mode comes from the power-ratio
+check, so `make handoff-reports` runs after it.
 
 Tools that the project needs, all installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
