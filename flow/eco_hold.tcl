@@ -66,40 +66,51 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 # LONG CLOCK NETS
-# Where the always-on registers are few and far apart, the tree left leaf
-# nets of up to 2 mm behind one buffer, and sign-off saw clock slews of 414 ps
-# at the typical corner (R16). Loads more than 400 um from the driver get a
-# buffer of their own for each group of them within 400 um of each other.
-# Only the first round splits, because the new buffers stand far from their
-# drivers in turn.
-set reach [expr { 400 * [$block getDbUnitsPerMicron] }]
+# Leaf nets whose loads lie on both sides of the noise map detour around it,
+# up to four times their span (R17: 1,052 um of wire for loads 260 um apart),
+# and the clock pins on them saw up to 213 ps at the typical corner. On each
+# net with a load over the slew bar at any corner, every group of loads within
+# 250 um of each other gets a buffer at its centre, the driver's own group
+# too, so that the detour wire feeds buffer inputs only. A net with a single
+# group gets one where that group lies more than 250 um from the driver. Only
+# the first round splits, on the extraction of the routed database.
+set clock_slew_bar 0.17
+set reach [expr { 250 * [$block getDbUnitsPerMicron] }]
 set clock_buffers 0
+set clock_nets 0
+proc load_iterms { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc iterm_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set slow_nets {}
 foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
-  if { [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] < 2 * $reach } {
+  if { [$net getSigType] ne "CLOCK" } {
     continue
   }
-  set driver ""
+  set worst 0.0
+  foreach iterm [load_iterms $net] {
+    set worst [expr { max($worst, [get_property [iterm_pin $iterm] slew_max]) }]
+  }
+  if { $worst > $clock_slew_bar } {
+    lappend slow_nets $net
+    utl::report [format "Clock net %s: slew %.3f ns" [$net getName] $worst]
+  }
+}
+foreach net $slow_nets {
   set far {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    }
-  }
-  if { $driver eq "" } {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
-      continue
-    }
+  foreach iterm [load_iterms $net] {
     lassign [$iterm getAvgXY] found x y
-    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
-    if { $distance > $reach } {
-      lappend far [list $iterm $x $y $distance]
-    }
+    lappend far [list $iterm $x $y]
   }
-  set far [lsort -real -decreasing -index 3 $far]
+  set groups {}
   while { [llength $far] > 0 } {
     lassign [lindex $far 0] seed seed_x seed_y
     set group {}
@@ -113,12 +124,36 @@ foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
       }
     }
     set far $rest
+    lappend groups $group
+  }
+  if { [llength $groups] == 1 } {
+    set driver_x ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+      }
+    }
+    set group [lindex $groups 0]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr { $sum_x + [lindex $entry 1] }]
+      set sum_y [expr { $sum_y + [lindex $entry 2] }]
+    }
+    if { $driver_x eq "" || abs($sum_x / [llength $group] - $driver_x)
+         + abs($sum_y / [llength $group] - $driver_y) <= $reach } {
+      utl::warn FLW 975 "Clock net [$net getName] has one group of loads next to its driver and is left as it is."
+      continue
+    }
+  }
+  incr clock_nets
+  foreach group $groups {
     set pins {}
     set sum_x 0
     set sum_y 0
     foreach entry $group {
       lassign $entry iterm x y
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend pins [iterm_pin $iterm]
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
@@ -129,10 +164,91 @@ foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
     incr clock_buffers
   }
 }
-utl::report "Buffers on long clock nets: $clock_buffers"
+utl::report "Buffers on slow clock nets: $clock_buffers on $clock_nets nets."
+
+# LONG DATA NETS
+# Where a net detours around the noise map, the extraction's capacitance
+# stands well over the estimate that repair_design works from (R17: rx_active
+# at 323 fF against 300, not seen by the repair). Each net over the bar on the
+# extraction, 80% of its driver's limit at the slow corner, gets a buffer
+# beside its driver for the loads more than 100 um away.
+set data_cap_share 0.8
+set cap_limits [dict create]
+foreach lib_file $::env(SLOW_LIB_FILES) {
+  if { ![string match *stdcell* $lib_file] } {
+    continue
+  }
+  set stream [open $lib_file]
+  set cell ""
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line all name] } {
+      set cell $name
+    } elseif { [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line all limit] && $cell ne "" } {
+      if { ![dict exists $cap_limits $cell] || $limit < [dict get $cap_limits $cell] } {
+        dict set cap_limits $cell $limit
+      }
+    }
+  }
+  close $stream
+}
+if { [dict size $cap_limits] < 50 } {
+  utl::error FLW 978 "Only [dict size $cap_limits] cells with a capacitance limit in $::env(SLOW_LIB_FILES)."
+}
+set near [expr { 100 * [$block getDbUnitsPerMicron] }]
+set span [expr { 400 * [$block getDbUnitsPerMicron] }]
+set data_buffers 0
+foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
+  if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if { ![dict exists $cap_limits $master] } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { [$box dx] + [$box dy] < $span } {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name [get_nets -of_objects [iterm_pin $driver]]]
+  set listing [sta::redirect_string_end]
+  if { ![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $listing all low dash high] } {
+    utl::error FLW 976 "No capacitance for net [$net getName] in:\n$listing"
+  }
+  set cap [expr { $high eq "" ? $low : $high }]
+  if { $cap <= $data_cap_share * [dict get $cap_limits $master] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set pins {}
+  foreach iterm [load_iterms $net] {
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $near } {
+      lappend pins [iterm_pin $iterm]
+    }
+  }
+  if { [llength $pins] == 0 } {
+    utl::warn FLW 977 "Net [$net getName] at [format %.0f [expr { $cap * 1000 }]] fF has no load far from its driver."
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name eco_data_buffer$data_buffers -net_name eco_data_net$data_buffers
+  utl::report [format "Data net %s: %.0f fF, %d far loads buffered" [$net getName] [expr { $cap * 1000 }] [llength $pins]]
+  incr data_buffers
+}
+utl::report "Buffers on heavy data nets: $data_buffers"
 
 # DATA NETS
-# Sign-off's extraction found one flop output at 323 fF against 300 (R16).
 log_cmd repair_design -cap_margin 10 -slew_margin 10
 
 log_cmd repair_timing -hold -hold_margin $::env(SRX_ECO_HOLD_MARGIN) \
