@@ -92,8 +92,9 @@ burst uses bank 0).
 
 A burst lasts from its tip-opening sample to its last ring sample, offset
 included, and a timer match with ``TIP_START`` inside a burst is ignored.
-``WINDOW``, LOCKED, LOCK_HYP and ``HYP_ENABLE`` are sampled when the tip window
-opens. A window keeps its length when an early marker moves the electrode
+LOCKED, LOCK_HYP and ``HYP_ENABLE`` are sampled when the tip window opens.
+``WINDOW`` is used as it stands, so a write inside a burst changes the open
+window, and the host writes it while RUN is low or between bursts. A window keeps its length when an early marker moves the electrode
 count, so electrodes skipped by the marker are not written in that window; the
 burst is flagged invalid in any case. Receiver errors and an AFE-side reset
 flag only the burst that is open when they happen.
