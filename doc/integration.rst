@@ -12,11 +12,10 @@ figures name the run record that gave them.
 Pads and supplies
 -----------------
 
-All 60 pads are 80 um wide cells of the kit's I/O library, with the bond pad
-outside the cell. There are 40 signal pads, six VDD and six VSS pads for the
-core, and four IOVDD and four IOVSS pads for the I/O ring. Inputs are
-``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. All outputs are
-push-pull, ``irq_n`` included.
+All 60 pads are 80 um wide cells of the I/O library of the kit, with the bond
+pad outside the cell. Forty of them carry signals, and the supply pads are
+counted in the supply table below. Inputs are ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. All outputs are push-pull, ``irq_n`` included.
 
 Each row starts 320 um from the die corner and is 1,968 um long. It is cut
 into equal slots with one pad cell centred in each, which gives a pitch of
@@ -91,8 +90,8 @@ on the west and east sides.
    East, 6, ``VSS``, supply, ``sg13g2_IOPadVss``
 
 The table follows the pad order of the floorplan settings and the chip top.
-Bond pad coordinates are not listed, because the hand-off has no pinout read
-from the database yet (see "Open items").
+The bond pad centres are in the pinout that ``make handoff`` reads from the
+final database (see "Hand-off views").
 
 The supplies follow the kit:
 
@@ -112,9 +111,9 @@ The supplies follow the kit:
      - 3.0 V to 3.6 V (I/O cell corners)
      - 4 and 4
 
-No power-up order between VDD and IOVDD is specified, and none was analysed.
-The pins are defined only once both supplies are up and ``rst_n`` has been
-asserted.
+No power-up order between VDD and IOVDD is specified, and we have not
+analysed one. The pins are defined only once both supplies are up and
+``rst_n`` has been asserted.
 
 Clocks
 ------
@@ -150,11 +149,10 @@ be released and for SPI requests to be served.
 
 ``afe_conv_clk`` is low while the core is in reset and starts when the core
 leaves it. ``afe_clk`` must have the same frequency as ``afe_conv_clk``. The
-receiver crosses it through a FIFO, which makes its phase
-irrelevant, but a faster clock fills the FIFO (the ``frame_errors`` bench run
-drives words at twice the rate to count overflows). The AFE may stop
-``afe_clk`` while ``afe_run`` is low, as the AFE model of the bench does in
-every run.
+receiver crosses it through a FIFO, which makes its phase irrelevant, but a
+faster clock fills the FIFO (the ``frame_errors`` bench run drives words at
+twice the rate to count overflows). The AFE may stop ``afe_clk`` while
+``afe_run`` is low, as the AFE model of the bench does in all runs.
 
 Timing at the pins
 ------------------
@@ -198,11 +196,23 @@ The protocol rules on top of these, such as the lead of ``spi_cs_n`` before
 the first clock, are in the interface document (sections "AFE interface" and
 "SPI target").
 
-Setup and hold are met at all three corners in both modes (R17). The worst
-setup slack is +0.477 ns, in functional mode at the slow corner, and the
-worst hold slack +0.029 ns at the fast corner. The records give only the
-worst path of each mode and corner, and the slack left at the AFE and SPI pins
-is not recorded.
+Setup and hold are met at all three corners in both modes (R17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Where
+   * - setup
+     - +0.477 ns
+     - functional mode, slow corner
+   * - hold
+     - +0.029 ns
+     - fast corner
+
+The records give only the worst path of each mode and corner, and the slack
+left at the AFE and SPI pins is not recorded.
 
 Note that a mode 0 host changes ``spi_mosi`` on the falling edge, which at
 10 MHz is 50 ns after the rising edge. That is later than the 40 ns that the
@@ -212,9 +222,9 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in
-each clock domain except the SPI shift logic. No minimum pulse width is specified. The bench holds
-``rst_n`` low for 20 core cycles with ``osc_clk`` running. The power-up
-sequence is:
+each clock domain except the SPI shift logic. No minimum pulse width is
+specified. The bench holds ``rst_n`` low for 20 core cycles with ``osc_clk``
+running. The power-up sequence is:
 
 1. Bring up VDD and IOVDD with ``rst_n`` low, ``osc_clk`` running,
    ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high.
@@ -228,7 +238,7 @@ sequence is:
    receiver takes the first word with ``afe_frame`` high as electrode 0.
 5. Set RUN to start the burst timer.
 
-Each domain has its own reset:
+The domains leave reset as follows.
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +257,17 @@ Each domain has its own reset:
      - on edges of the half-rate clock, the pins low until then
    * - receiver write side (clk_afe)
      - ``rst_n``, ``CTRL.AFE_RESET``, ``CTRL.DP_RESET`` or ``CTRL.AFE_RUN`` low
-     - on edges of ``afe_clk``, with the write side's clock gated until then
+     - on edges of ``afe_clk``, with the clock of the write side gated until then
    * - SPI shift logic (clk_spi)
      - ``rst_n`` or ``spi_cs_n`` high
      - by the falling edge of ``spi_cs_n``
 
 ``TIP_START`` and the read-write registers keep their values through DP_RESET
 and AFE_RESET. With ``test_mode`` high the synchronizers are bypassed and
-``rst_n`` resets every flop directly.
+``rst_n`` resets all flops directly.
 
-In reset the outputs stand at fixed levels: ``afe_conv_clk``, ``afe_run``,
-``afe_gain``, ``spi_miso``, ``bist_done`` and ``bist_fail`` low, ``irq_n``
-high.
+In reset ``afe_conv_clk``, ``afe_run``, ``afe_gain``, ``spi_miso``,
+``bist_done`` and ``bist_fail`` are held low and ``irq_n`` high.
 
 Interrupt
 ---------
@@ -266,18 +275,19 @@ Interrupt
 ``irq_n`` is an active-low level. It is low while any bit of ``IRQ_STATUS``
 is set whose bit in ``IRQ_ENABLE`` is set, and after reset only REPORT is
 enabled. Because the pad drives both levels, the line cannot be shared with
-another device's open-drain interrupt without an external gate.
+the open-drain interrupt of another device without an external gate.
 
 The host reads ``REPORT_HI`` and then ``REPORT_LO`` while ``irq_n`` is low,
 as the bench does. REPORT clears by itself once the report FIFO is empty, and
 the other bits are cleared by writing 1. From the last ring sample at the AFE
-pins to ``irq_n`` falling the bench measured 463 core cycles against 640
-(bench ``workload``, R16). In test mode the interrupt is not defined.
+pins to ``irq_n`` falling the bench measured 463 core cycles (bench
+``workload``, R16), against the requirement in the plan (section "Detector
+schedule and latency"). In test mode the interrupt is not defined.
 
 Scan
 ----
 
-Every flop is a scan flop, stitched after placement into four chains of
+All flops are scan flops, stitched after placement into four chains of
 1,221 or 1,222 flops each (R17).
 
 .. list-table::
@@ -297,11 +307,11 @@ Every flop is a scan flop, stitched after placement into four chains of
      - two, one at each change of clock
 
 A lockup latch (``sg13g2_dllrq_1``, named after the flop before it with a
-``_lockup`` suffix) sits where a chain passes from one clock to another on the same
-edge. The step from falling-edge to rising-edge flops in chain 0 is a half
-cycle and needs none. R04 and R06 counted three latches, as the table
-expects. Later records do not give the count, and ``make scan-chains`` prints
-the chain report of the build with each chain's length, order and latches.
+``_lockup`` suffix) sits where a chain passes from one clock to another on the
+same edge. The step from falling-edge to rising-edge flops in chain 0 is a
+half cycle and needs none. R04 and R06 counted three latches, as the table
+expects. Later records do not give the count. ``make scan-chains`` prints the
+chain report of the build with the length, order and latches of each chain.
 
 For shift, the tester provides:
 
@@ -413,8 +423,10 @@ drop.
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/handoff/``, and ``make signoff``
-runs it after the flow.
+``make handoff`` writes the views to ``build/handoff/`` from the final
+database, and adds the reports of the last sign-off run and of the power-ratio
+check. ``make signoff`` writes the views after the flow and the reports after
+its checks.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +440,8 @@ runs it after the flow.
    * - ``srx_chip.v``
      - final netlist with scan chains, hold and clock buffers
      - gate-level simulation (scan shift, BIST, power activity), LVS and equivalence
-   * - ``srx_chip.spef``
-     - the flow's extraction of the final database, one file
+   * - ``srx_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction of the final database at each corner
      - timing and power with parasitics
    * - ``srx_chip.func.sdc``, ``srx_chip.shift.sdc``
      - constraints of the functional and shift modes
@@ -437,23 +449,21 @@ runs it after the flow.
    * - ``srx_chip.lef``
      - abstract of the die with its pins and blocked layers
      - placing the die in a package or a larger layout
-   * - ``srx_chip_slow.lib``, ``srx_chip_fast.lib``
-     - timing models of the chip in functional mode at the slow and fast corners, both from the one extraction
+   * - ``srx_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models of the chip in functional mode, one corner a session, each from that corner's extraction
      - timing of the board or system around the chip
-
-The last recorded runs of ``make handoff`` are R13 and R18, both on the
-design of R13. R16 and R17 ran the flow to the finished GDS without it, and no
-view of the current floorplan has been handed off yet.
-
-``make handoff`` does not write these views yet:
-
-- a typical-corner Liberty model and a SPEF for each corner
-- a pinout with bond pad coordinates read from the database
-- timing reports for each mode and corner, which the timing check of the hold
-  ECO and sign-off write in their build folders
-- a power report for each mode, which the power-ratio check writes in its
-  build folder
-- the IR report, which sign-off writes in its build folder
+   * - ``srx_chip_pinout.csv``
+     - each pad with its side, order, bond pad centre, pad cell, port, direction, clock and function
+     - package and board design
+   * - ``reports/timing/MODE_CORNER/``
+     - setup, hold, slew, capacitance, fanout and pulse width of sign-off
+     - timing at hand-off
+   * - ``reports/power_full.rpt``, ``_locked.rpt``, ``_stopped.rpt``, ``_scan.rpt``
+     - power at full load, in locked tracking, in the stopped idle window and in scan shift
+     - supply and thermal budgets
+   * - ``reports/ir_VDD.rpt``, ``ir_VSS.rpt``
+     - static IR drop of the core supplies
+     - supply design
 
 Open items
 ----------
@@ -461,7 +471,7 @@ Open items
 - The chip is not signed off. The last whole ``make signoff`` ran on the
   design of R13 (R18), and DRC has not been run since the floorplan changed
   in R14.
-- Locked power is 47.1% of full load against 45% (R17).
+- Locked power is above its limit (see "Power and IR drop").
 - Three always-on clock pins see 213 ps of slew at the typical corner against
   150 ps, and one flop output (``rx_active``) drives 322.8 fF against 300 fF
   (R17).
@@ -469,7 +479,6 @@ Open items
   because it counts the port pins on the bond pads. The route-layer check of
   the project finds no signal wire above Metal5.
 - The mutant and coverage checks last ran on R16.
-- The hand-off lacks the views listed above.
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
   ``rst_n`` pulse are not specified. The ``spi_mosi`` timing of a mode 0 host

@@ -3,14 +3,15 @@ Plan
 
 Tortona-SRX is the stylus downlink receiver of a notebook touch controller,
 built as one IHP SG13G2 chip. The AFE samples 128 row and column electrodes at
-450 kS/s each and streams one 12-bit sample per 57.6 MHz cycle. The core runs at
-115.2 MHz (8.68 ns) and spends exactly two cycles on each sample. It mixes every
-sample against ``NUM_HYP`` carrier hypotheses at once (4), integrates I and Q per
-electrode over a tip window and a ring window, picks the carrier after the ring
-window, interpolates the tip and ring positions and hands the host a report.
+450 kS/s each and streams one 12-bit sample per 57.6 MHz cycle. The core runs
+at 115.2 MHz (8.68 ns), two cycles per sample. It mixes each sample against
+``NUM_HYP`` carrier hypotheses at once (4), integrates I and Q per electrode
+over a tip window and a ring window, picks the carrier after the ring window,
+interpolates the tip and ring positions and hands the host a report.
 
-The chip is one flat level, ``srx_chip``: the pad ring and ``srx_core``. Ports,
-registers and reports are given in the interface document.
+The chip is one flat level, ``srx_chip``, which contains the pad ring and
+``srx_core``. Ports, registers and reports are given in the interface
+document.
 
 Units
 -----
@@ -57,7 +58,7 @@ Units
    * - Memory BIST
      - ``mbist``
      - clk_core
-     - March C- through the memories' BIST ports
+     - March C- through the BIST ports of the memories
    * - Clocks and resets
      - ``clk_rst``
      - all
@@ -71,70 +72,80 @@ behind the wrappers ``sram_acc``, ``sram_noise``, ``sram_profile``, ``icg``,
 Sample pipeline
 ---------------
 
-The receiver pops one FIFO word at most every second cycle. The pop starts a
-sample slot of two cycles: phase 0 and phase 1.
+The receiver pops at most one FIFO word in two cycles. The pop starts a
+sample slot of two cycles, phase 0 and phase 1.
 
 Burst timer and windows
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The slot loop counts samples, not cycles, in a burst timer that runs from 0 to
-P-1 (``BURST_PERIOD``) while ``CTRL.RUN`` is set. The timer stays at 0 while RUN
-is low, and the first sample after RUN rises, or after a reset of the receiver
-or the datapath, is counted as 0. Only words that the receiver accepts are
-counted. Each sample carries the timer
-value it was counted at. When a sample arrives with the timer equal to
-``TIP_START`` and no window is open, that sample opens the tip window. The tip
-window lasts TIP_FRAMES x 128 samples, then RING_OFFSET samples pass, then the
-ring window lasts RING_FRAMES x 128 samples. A window may open at any electrode.
-Opening the tip window starts a burst: the burst number increments (nine bits,
+P-1 (``BURST_PERIOD``) while ``CTRL.RUN`` is set. Only words that the receiver
+accepts are counted, and each sample carries the timer value it was counted
+at. The timer stays at 0 while RUN is low. The first sample after RUN rises,
+or after a reset of the receiver or the datapath, is counted as 0.
+
+When a sample arrives with the timer equal to ``TIP_START`` and no window is
+open, that sample opens the tip window. The tip window lasts TIP_FRAMES x 128
+samples, then RING_OFFSET samples pass, then the ring window lasts
+RING_FRAMES x 128 samples. A window may open at any electrode.
+
+Opening the tip window starts a burst. The burst number increments (nine bits,
 the first burst after reset is number 0) and the bank bit toggles (the first
-burst uses bank 0).
+burst uses bank 0). A burst lasts from its tip-opening sample to its last ring
+sample, offset included, and a timer match with ``TIP_START`` inside a burst is
+ignored. LOCKED, LOCK_HYP and ``HYP_ENABLE`` are sampled when the tip window
+opens.
 
-A burst lasts from its tip-opening sample to its last ring sample, offset
-included, and a timer match with ``TIP_START`` inside a burst is ignored.
-LOCKED, LOCK_HYP and ``HYP_ENABLE`` are sampled when the tip window opens.
-``WINDOW`` is used as it stands, so a write inside a burst changes the open
-window, and the host writes it while RUN is low or between bursts. A window keeps its length when an early marker moves the electrode
-count, so electrodes skipped by the marker are not written in that window; the
-burst is flagged invalid in any case. Receiver errors and an AFE-side reset
-flag only the burst that is open when they happen.
+``WINDOW`` is used as it stands, and a write inside a burst changes the open
+window. The host writes it while RUN is low or between bursts.
 
-Every sample is tagged on its way to the lanes with: tip, ring, first (one of
-the first 128 samples of its window), bank, early and late (see "Slot loop"),
-and burst start (the sample that opened the tip window). An early marker
-accepted inside a window's first 128 samples starts the count of 128 again, so
-that every electrode gets one product-only write after it.
+A window keeps its length when an early marker moves the electrode count.
+Electrodes skipped by the marker are not written in that window, and the burst
+is flagged invalid in any case. Receiver errors and an AFE-side reset flag only
+the burst that is open when they happen.
+
+Each sample is tagged on its way to the lanes with these flags:
+
+- tip and ring
+- first, for one of the first 128 samples of its window
+- bank
+- early and late (see "Slot loop")
+- burst start, for the sample that opened the tip window
+
+An early marker accepted inside the first 128 samples of a window starts the
+count of 128 again. Each electrode then gets one product-only write after the
+marker.
 
 Accumulator addressing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each hypothesis owns one 512x32 two-port memory. Address bit 8 is the bank, bit
+Each hypothesis has one 512x32 two-port memory. Address bit 8 is the bank, bit
 7 the window (0 tip, 1 ring) and bits 6:0 the electrode. A word holds Q in bits
 31:16 and I in bits 15:0, both signed.
 
 For each tagged sample, each enabled lane reads its word on port A in phase 0,
 captures the read data in a register at the memory pins, adds the products and
-writes the sum on port B two cycles later. The same address comes back only
-after 128 samples (256 cycles), so the read-modify-write needs no bypass. The
-first write of a window writes the product alone, so the memory is never
-cleared.
+writes the sum on port B two cycles later. The read-modify-write needs no
+bypass, because the same address comes back only after 128 samples (256
+cycles). The memory is never cleared. Instead the first write of a window
+writes the product alone.
 
 Signal processing
 -----------------
 
-This section is exact: the reference model and the RTL compute the same bits.
-``>>>`` is an arithmetic right shift (floor), ``sat16(x)`` clamps to -32768 to
-32767, and ``|x|`` of -32768 is 32768.
+The reference model and the RTL compute the same bits from this section. We
+write ``>>>`` for an arithmetic right shift (floor), ``sat16(x)`` clamps to
+-32768 to 32767, and ``|x|`` of -32768 is 32768.
 
 NCO
 ~~~
 
-Hypothesis h has a 24-bit phase. The sample that opens the tip window uses phase
-0, and every later sample of the burst uses the previous phase plus
+Hypothesis h has a 24-bit phase. The sample that opens the tip window uses
+phase 0, and each later sample of the burst uses the previous phase plus
 ``NCO_STEPh``, modulo 2^24, up to the end of the ring window. Bits 23:14 of the
-phase give a quadrant q (bits 23:22) and an index i (bits 21:14). The table holds
-``T[i] = round(511 x sin(2 pi (i + 0.5) / 1024))`` for i = 0 to 255 (so T[0] = 2
-and T[255] = 511).
+phase give a quadrant q (bits 23:22) and an index i (bits 21:14). The table
+holds ``T[i] = round(511 x sin(2 pi (i + 0.5) / 1024))`` for i = 0 to 255
+(T[0] = 2 and T[255] = 511).
 
 .. list-table::
    :header-rows: 1
@@ -174,22 +185,24 @@ bits 31:0 and odd ones bits 63:32, with the mean in the upper half of each.
 ``threshold = mean + ((spread x K) >> 2)``, and the excess of an electrode is
 ``mag - threshold`` if that is positive and 0 otherwise. The score of a
 hypothesis is the sum of the excesses of the tip window over all 128 electrodes
-(24 bits; it cannot overflow).
+(24 bits, which cannot overflow).
 
 Winner select
 ~~~~~~~~~~~~~
 
-A hypothesis is eligible when it was enabled at the burst's tip window. A
-burst whose tip window opens before NOISE_VALID rises has no winner. The
-winner is the eligible hypothesis with the largest score, provided that score is
-at least ``SCORE_MIN`` and above zero. Equal scores go to the lower index. A
-burst with no eligible score above the bar has no winner, and no report. Bursts
-that overlap BIST, and bursts before NOISE_VALID, have no winner.
+A hypothesis is eligible when it was enabled at the tip window of the burst.
+The winner is the eligible hypothesis with the largest score, provided that
+score is at least ``SCORE_MIN`` and above zero. Equal scores go to the lower
+index. A burst with no eligible score above the bar has no winner and no
+report.
+
+Bursts that overlap BIST, and bursts whose tip window opens before NOISE_VALID
+rises, have no winner either.
 
 Peak tracker and centroid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The winner's magnitudes of each window are split into two axes: rows
+The magnitudes of the winner in each window are split into two axes, rows
 (electrodes 0 to R-1) and columns (R to 127). For each window and axis the peak
 is the electrode with the largest magnitude, the lowest index on ties. m0 is its
 magnitude, mL and mR those of its neighbours inside the same axis (0 where the
@@ -199,88 +212,103 @@ neighbour lies outside the axis).
 Otherwise ``f = sign(num) x floor(16 x |num| / den)``, which lies in -16 to 16.
 The position is ``clamp(32 x (peak - first electrode of the axis) + f, 0, 4095)``.
 
-The tip peak electrode, used by the slot loop, is the peak of the tip window's
-row axis or column axis with the larger m0, rows on a tie.
+The tip peak electrode, used by the slot loop, is the peak of the row or
+column axis of the tip window with the larger m0, rows on a tie.
 
 Noise map initialisation and update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the datapath leaves reset and after every BIST run, the detector writes
+After the datapath leaves reset and after each BIST run, the detector writes
 ``{NOISE_INIT.mean, NOISE_INIT.spread}`` to both halves of all 384 words
 (addresses 0 to 383). NOISE_VALID then rises.
 
-After every burst that has a winner or not, and is not flagged invalid, one
-hypothesis pair is updated: pair p = burst number modulo 3. For each electrode
-and for each hypothesis h of the pair that was eligible and whose tip magnitude
-was at or below its threshold (the old one), with ``d = mag - mean`` (signed):
+One hypothesis pair is updated after each burst that is not flagged invalid,
+whether it has a winner or not. The pair is p = burst number modulo 3. The
+update covers each electrode and each hypothesis h of the pair that was
+eligible and whose tip magnitude was at or below its threshold (the old one).
+With ``d = mag - mean`` (signed), the new values are:
 
 - ``mean' = mean + (d >>> ALPHA)``
 - ``spread' = spread + ((|d| - spread) >>> ALPHA)``
 
-both clamped to 0 to 65535. Halves of ineligible hypotheses, of electrodes above
-threshold and of hypotheses beyond ``NUM_HYP`` are written back unchanged.
+Both are clamped to 0 to 65535. Halves of ineligible hypotheses, of electrodes
+above threshold and of hypotheses beyond ``NUM_HYP`` are written back
+unchanged.
 
 Slot loop
 ~~~~~~~~~
 
-The loop tracks the burst phase on the tip peak electrode p of the previous
-burst's winner w. While the tip window is open, for every sample of electrode p
-it adds lane w's products pI and pQ to an early sum when the sample's index in
-the window is below ``floor(F/2) x 128`` and to a late sum when it is at least
-``(F - floor(F/2)) x 128``, F = TIP_FRAMES. The four sums (E_I, E_Q, L_I, L_Q)
-are 24 bits, signed, and start at zero with each tip window. At the end of the
-tip window it forms ``mE = mag(E_I, E_Q)`` and ``mL = mag(L_I, L_Q)`` (the same
-formula, wider) and the error
-``err = sign(mE - mL) x min(127, floor(128 x |mE - mL| / (mE + mL)))``,
-or 0 when ``mE + mL = 0`` or the loop has no previous winner.
+The loop tracks the burst phase on the tip peak electrode p of the winner w of
+the previous burst. While the tip window is open, for each sample of electrode
+p it adds the products pI and pQ of lane w to an early sum when the index of
+the sample in the window is below ``floor(F/2) x 128``, and to a late sum when
+it is at least ``(F - floor(F/2)) x 128``, with F = TIP_FRAMES. The four sums
+(E_I, E_Q, L_I, L_Q) are 24 bits, signed, and start at zero with each tip
+window.
+
+At the end of the tip window the loop forms ``mE = mag(E_I, E_Q)`` and
+``mL = mag(L_I, L_Q)`` (the same formula, wider) and the error
+``err = sign(mE - mL) x min(127, floor(128 x |mE - mL| / (mE + mL)))``.
+The error is 0 when ``mE + mL = 0`` or the loop has no previous winner. A
+positive error means that the burst started before the window, and the window
+moves earlier.
 
 At winner select the loop does one of three things:
 
-- Tracking: the winner equals w. The integrator becomes
+- Tracking, when the winner equals w. The integrator becomes
   ``clamp(integ + err x KI, -2^23, 2^23 - 1)``, the correction is
   ``c = clamp((err x KP + integ) >>> 8, -127, 127)`` with the new integrator,
   and ``TIP_START`` becomes ``(TIP_START - c) mod P``.
-- Hop: a winner different from w, or the first winner. The integrator holds and
-  ``TIP_START`` is unchanged.
-- Acquisition: no winner. ``TIP_START`` becomes ``(TIP_START + F x 64) mod P``, so
-  the tip window steps by half its length each burst until the pen falls into
-  it, and the integrator holds.
+- Hop, when the winner differs from w or is the first winner. The integrator
+  holds and ``TIP_START`` is unchanged.
+- Acquisition, when there is no winner. ``TIP_START`` becomes
+  ``(TIP_START + F x 64) mod P`` and the integrator holds. The tip window steps
+  by half its length each burst until the pen falls into it.
 
 Afterwards w becomes the winner (or none) and p the tip peak electrode of this
 burst. ``LOOP_STATE`` keeps the error of the last burst whatever the decision.
-The error is 0 when lane w did not integrate in this burst (disabled, or
-locked to another hypothesis), and always 0 with one tip frame. An invalid
-burst with a winner still takes its loop decision and writes its profile
-snapshot. A burst with no winner because of BIST takes the acquisition step. A positive error means the burst started before the window, so the
-window moves earlier.
+
+A few cases need care:
+
+- The error is 0 when lane w did not integrate in this burst (disabled, or
+  locked to another hypothesis), and always 0 with one tip frame.
+- An invalid burst with a winner still takes its loop decision and writes its
+  profile snapshot.
+- A burst with no winner because of BIST takes the acquisition step.
 
 Detector schedule and latency
 -----------------------------
 
 The requirement is a report and a window correction within 640 cycles of the
 last ring-window sample. The detector does most of its work while the ring
-window is still open.
+window is still open, in five steps.
 
-1. Tip pass, from the end of the tip window. The noise map streams one word per
-   cycle, three per electrode, 384 cycles. The cycles of a pair with no enabled
-   hypothesis are kept, but the memory is not enabled in them. Port A of the
-   lane memories is read only in cycles in which no lane reads (never in phase 0
-   of a sample in a window), one electrode per three cycles, and each slice
-   holds its tip word until the noise words arrive. Each slice sums its score.
+1. Tip pass, from the end of the tip window. The noise map streams one word
+   per cycle, three per electrode, 384 cycles in all. Each slice sums its
+   score.
+
+   The detector reads port A of the lane memories only in cycles in which no
+   lane reads (not in phase 0 of a sample in a window), one electrode per three
+   cycles. Each slice holds its tip word until the noise words arrive. The
+   cycles of a pair with no enabled hypothesis are kept, but the memory is not
+   enabled in them.
 2. Winner select at the end of the tip pass, then the slot loop decision. The
-   winner's tip entries are read again, one per free cycle, into the peak
+   tip entries of the winner are read again, one per free cycle, into the peak
    tracker and the profile snapshot.
-3. Ring pass, after the last ring sample: the winner's ring entries, one per
-   cycle, 128 cycles and a short drain.
-4. Centroid: four interpolations on one shared divider, then the report.
-5. Noise update of one pair: 128 electrodes, a read and a write of the noise
-   map each, with the two lanes' tip words read again on port A. It runs after
-   the report and is finished before the next tip pass.
+3. Ring pass, after the last ring sample. The ring entries of the winner are
+   read one per cycle, 128 cycles and a short drain.
+4. Centroid. Four interpolations share one divider, and then the report is
+   written.
+5. Noise update of one pair. Each of the 128 electrodes takes a read and a
+   write of the noise map, with the tip words of the two lanes read again on
+   port A. The update runs after the report and is finished before the next tip
+   pass.
 
-With a one-frame ring window, 43 electrodes of the tip pass (129 cycles) and all
-of the re-read (128 cycles) fall after the last ring sample, then the ring pass
-and the centroid (about 220 cycles), about 480 cycles against 640. The bench
-measures the latency at the shortest windows.
+With a one-frame ring window, 43 electrodes of the tip pass (129 cycles) and
+all of the re-read (128 cycles) fall after the last ring sample. The ring pass
+and the centroid follow (about 220 cycles), about 480 cycles in all. The RTL
+count is given in "Report latency". The bench measures the latency at the
+shortest windows.
 
 Memories
 --------
@@ -305,20 +333,21 @@ Memories
      - 236.8 x 118.8
      - profile snapshot, host readable
 
-Each memory's enables follow its own requests (lane window sample, detector
-pass, BIST, host read), so a disabled hypothesis and the idle part of the gap
-leave MEN and REN low, while the winner's memory stays enabled through the ring
-pass. Read data goes straight into a register at the memory pins, behind only
-the test-mode gate.
+The enables of each memory follow the requests to that memory (lane window
+sample, detector pass, BIST, host read). A disabled hypothesis and the idle part
+of the gap leave MEN and REN low, while the memory of the winner stays enabled
+through the ring pass. Read data goes straight into a register at the memory
+pins, behind only the test-mode gate (see "Memory read path" for the reason).
 
 Size and hypothesis count
 -------------------------
 
-The hypothesis count moves the size most: each hypothesis adds a lane tile of
-about 5,800 cells and one accumulator memory. The plan started from five
-hypotheses and 32,000 placed cells, with the rule that the count drops to four
-if the first synthesis puts four nearer that figure. Six is excluded, because
-no macro row has room for a sixth memory.
+The hypothesis count moves the size most. Each hypothesis adds a lane tile of
+about 5,800 cells and one accumulator memory. The size first planned was
+32,000 placed cells, and ``NUM_HYP`` is five or four, whichever count the first
+synthesis puts nearer that figure. Six is excluded, because the floorplan
+holds exactly four lane memories, one in each corner of the core (see
+"Floorplan").
 
 .. list-table::
    :header-rows: 1
@@ -327,23 +356,29 @@ no macro row has room for a sixth memory.
      - Cells after synthesis
      - Without buffers and ties
      - Standard-cell area (mm2)
+     - Run
    * - 5
      - 47,372
      - 44,362
      - 0.64
+     - R01
    * - 4
      - 41,164
      - 38,527
      - 0.57
+     - R02
 
-Four is nearer, so ``NUM_HYP`` is 4 and the chip has six memories. Both counts
-were taken before synthesis inferred register-group clock gates, which remove
-the enable multiplexers: with them four hypotheses come to 34,684 cells after
-synthesis and 39,635 after placement (run R03), and that is the corrected
-planned size. The noise map keeps its three
-hypothesis pairs per electrode, of which the third is unused at four
-hypotheses, so the tip pass stays 384 cycles and the noise update skips every
-third burst.
+Four is nearer. ``NUM_HYP`` is 4 and the chip has six memories.
+
+Both counts were taken before synthesis inferred register-group clock gates,
+which remove the enable multiplexers. With the gates, four hypotheses come to
+34,684 cells after synthesis and 39,635 after placement (R03), which is the
+corrected planned size.
+
+The noise map keeps three hypothesis pairs per electrode, and the third is
+unused at four hypotheses. The tip pass therefore still reads three noise words
+per electrode (see "Detector schedule and latency"), and the noise update skips
+every third burst.
 
 Clocks
 ------
@@ -376,47 +411,64 @@ Clocks
      - 100 ns
      - SPI host clock, asynchronous
 
-Clock gating has three levels: a root gate over the datapath, one gate per
-hypothesis and gates per register group. Memory clocks and the always-on
-control branch off ahead of the root gate.
+Clock gating has three levels. A root gate covers the datapath, one gate
+covers each hypothesis, and further gates cover register groups. Memory clocks
+and the always-on control branch off ahead of the root gate.
 
-Register groups load only when their value can change, so that their inferred
-gates stay shut in idle and in the quiet parts of a burst. Pipelines of
-single-cycle pulses (sample tags, the early and late pipes, the detector's read
-pipes, the host's request pulses) load while a pulse is in flight. The BIST
-sequencer and its port and compare registers load while BIST runs, the
-interrupt registers when one of their inputs moves, and the capture registers of
-the noise and profile memories when a read returns. The burst timer is cleared
-once when RUN falls, and the profile write data is loaded for a write only.
-What stays on the ungated clk_core branch is the synchronizers, the reset
-logic, the clk_half divider, the receiver's read side and a few single flops.
+Gating
+~~~~~~
 
-The receiver's write side has a gate of its own on clk_afe, enabled by the
-write side's reset synchronizer. AFE_RUN low holds that side in reset as
-AFE_RESET does, so the AFE's return clock costs nothing in idle whatever the
-AFE does with it.
+Register groups load only when their value can change. Their inferred gates
+then stay shut in idle and in the quiet parts of a burst.
 
-Each lane tile takes its samples from its own copy of the second broadcast
-stage, which loads only while the tile's hypothesis is enabled in the burst. In
-locked mode the sample bus to the gated tiles therefore stands still.
+- Pipelines of single-cycle pulses (sample tags, the early and late pipes, the
+  read pipes of the detector, the request pulses of the host) load while a
+  pulse is in flight.
+- The BIST sequencer and its port and compare registers load while BIST runs.
+- The interrupt registers load when one of their inputs moves.
+- The capture registers of the noise and profile memories load when a read
+  returns.
+- The burst timer is cleared once when RUN falls.
+- The profile write data is loaded for a write only.
 
-The tree builder balances each gated net on its own and takes a gate's clock
-pin for a sink, so the always-on registers and the group gates on clk_core
-come out about 2 ns ahead of the registers behind the root and hypothesis
-gates. After the tree is built, the inner buffers of every branch that reaches
-only registers are made smaller, and each early branch gets a chain of delay cells
-at its entry that brings its mean arrival to the median of all clk_core
-registers. The memory clocks stay early, as the read path needs, and so does
-the clk_half divider, whose output is the forwarded clock. The clk_half
-registers are raised to the same median behind the clock mux.
+The synchronizers, the reset logic, the clk_half divider, the read side of the
+receiver and a few single flops stay on the ungated clk_core branch.
+
+The write side of the receiver has a separate gate on clk_afe, enabled by the
+reset synchronizer of that side. AFE_RUN low holds the write side in reset as
+AFE_RESET does. The return clock of the AFE then costs nothing in idle,
+whatever the AFE does with it.
+
+Each lane tile takes its samples from a separate copy of the second broadcast
+stage, which loads only while the hypothesis of that tile is enabled in the
+burst. In locked mode the sample bus to the gated tiles therefore stands
+still.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The tree builder balances each gated net by itself and takes the clock pin of
+a gate for a sink. The always-on registers and the group gates on clk_core
+therefore come out about 2 ns ahead of the registers behind the root and
+hypothesis gates. We correct this after the tree is built:
+
+- The inner buffers of each branch that reaches only registers are made
+  smaller.
+- Each early branch gets a chain of delay cells at its entry, which brings its
+  mean arrival to the median of all clk_core registers.
+- The clk_half registers are raised to the same median behind the clock mux.
+
+The memory clocks stay early, as the read path needs, and so does the clk_half
+divider, whose output is the forwarded clock.
 
 Resets
 ------
 
-``rst_n`` is synchronized separately into clk_core, clk_half and clk_afe. The
-SPI shift logic has no synchronizer: it is reset while ``spi_cs_n`` is high and
-released by its falling edge, half an SCLK period or more before the first
-rising edge.
+``rst_n`` is synchronized separately into clk_core, clk_half and clk_afe.
+
+The SPI shift logic has no synchronizer. It is reset while ``spi_cs_n`` is high
+and released by the falling edge of ``spi_cs_n``, half an SCLK period or more
+before the first rising edge.
 
 Operating modes
 ---------------
@@ -429,21 +481,24 @@ for each, and those runs give the activity for power.
 - Locked follows one hypothesis (``CTRL.LOCKED`` and ``LOCK_HYP``). The other
   lanes are gated and their memories disabled.
 - Idle means that no pen is near. The host keeps ``CTRL.RUN`` and
-  ``CTRL.AFE_RUN`` low, so the AFE and the datapath clocks stop, and wakes the
-  receiver at the panel's report rate of 120 Hz (every 8.33 ms) for a search
-  scan of three burst periods.
+  ``CTRL.AFE_RUN`` low, which stops the AFE and the datapath clocks. It wakes
+  the receiver at the report rate of the panel, 120 Hz (every 8.33 ms), for a
+  search scan of three burst periods.
 
-Idle power is the mean over that schedule. The bench's idle run alternates
-scans with stopped periods, the power of each is measured in its own window,
-and the two are weighted by the time that each takes in 8.33 ms. The
-requirements hold idle standard-cell power to 15% and locked to 45% of the
-full load.
+Idle power is the mean over that schedule. The idle run of the bench
+alternates scans with stopped periods. The power of each is measured in a
+separate window, and the two are weighted by the time that each takes in
+8.33 ms.
+
+The requirements hold standard-cell power in idle to 15% and in locked mode to
+45% of the full load.
 
 Internal timing
 ---------------
 
 The units meet at registered signals with fixed latencies. Cycle numbers below
-count clk_core cycles, all clocks of the datapath being gated copies of it.
+count clk_core cycles, because all clocks of the datapath are gated copies of
+it.
 
 .. list-table::
    :header-rows: 1
@@ -453,48 +508,52 @@ count clk_core cycles, all clocks of the datapath being gated copies of it.
      - Signals
    * - FIFO pop
      - t
-     - ``smp_valid`` (a single-cycle pulse, never in two cycles in a row), ``smp_data``, ``smp_elec``, ``smp_restart``
+     - ``smp_valid`` (a single-cycle pulse, not high in two cycles in a row), ``smp_data``, ``smp_elec``, ``smp_restart``
    * - slot loop tags
      - t+1
-     - ``tag_*`` registered from the sample of cycle t
+     - ``tag_*``, registered from the sample of cycle t
    * - broadcast out
      - t+2
      - ``bc_valid`` high for one cycle, with ``bc_*`` of the same sample
    * - lane read issued
      - t+3
-     - ``acc_rd_en`` and ``acc_rd_addr`` from the lane's port A register; the memory samples them at the end of the cycle
+     - ``acc_rd_en`` and ``acc_rd_addr`` from the port A register of the lane, sampled by the memory at the end of the cycle
    * - read data captured
      - t+5
-     - ``rd_q`` holds the word; ``prod_i`` and ``prod_q`` hold the sample's products
+     - ``rd_q`` with the word, ``prod_i`` and ``prod_q`` with the products of the sample
    * - write issued
      - t+6
-     - ``acc_wr_en``, ``acc_wr_addr`` and ``acc_wr_data``; the memory writes at the end of the cycle
+     - ``acc_wr_en``, ``acc_wr_addr`` and ``acc_wr_data``, written by the memory at the end of the cycle
 
-``rd_q`` loads the memory's read data on every edge of the lane clock. A
-detector read requested with ``det_rd_en`` in cycle c loads the lane's port A
-register at the end of c, the memory samples it at the end of c+1, and ``rd_q``
-holds the word in c+3. The detector never requests in a cycle in which
-``bc_valid`` is high with ``bc_tip`` or ``bc_ring``, because the lane loads its
-port A register in that cycle. The first detector read of a window's entries
-comes four or more cycles after the cycle in which ``bc_tip_last`` or
-``bc_ring_last`` was high, so that the window's last write has landed.
+``rd_q`` loads the read data of the memory on each edge of the lane clock.
 
-The BIST drives ``bist_ren`` from a register in cycle c, the memory samples it at
-the end of c, and the capture register at the memory pins (``rd_q`` of the lanes,
-``noise_rd_q`` and ``profile_rd_q`` of the detector) holds the word in c+2.
+A detector read requested with ``det_rd_en`` in cycle c loads the port A
+register of the lane at the end of c. The memory samples it at the end of c+1,
+and ``rd_q`` holds the word in c+3.
 
-Clock gate enables (``root_en``, ``hyp_gate_en``) are registered levels that rise
-at least one cycle before the first edge that needs the clock: the burst's
-hypothesis enables change together with the tag of the sample that opens the tip
-window, one cycle ahead of the lanes' first edge for that sample.
+The detector does not request in a cycle in which ``bc_valid`` is high with
+``bc_tip`` or ``bc_ring``, because the lane loads its port A register in that
+cycle. The first detector read of the entries of a window comes four or more
+cycles after the cycle in which ``bc_tip_last`` or ``bc_ring_last`` was high,
+to let the last write of the window land.
+
+The BIST drives ``bist_ren`` from a register in cycle c, and the memory samples
+it at the end of c. The capture register at the memory pins (``rd_q`` of the
+lanes, ``noise_rd_q`` and ``profile_rd_q`` of the detector) holds the word in
+c+2.
+
+Clock gate enables (``root_en``, ``hyp_gate_en``) are registered levels that
+rise at least one cycle before the first edge that needs the clock. The
+hypothesis enables of a burst change together with the tag of the sample that
+opens the tip window, one cycle ahead of the first lane edge for that sample.
 
 Pads and floorplan
 ------------------
 
-The ring has 60 pads of 80 um: 40 signals, six VDD and six VSS core supplies,
-four IOVDD and four IOVSS. Inputs use ``sg13g2_IOPadIn`` and outputs
-``sg13g2_IOPadOut16mA``. The south row carries the AFE bus in the AFE's ball
-order, so it is full and fixes the die.
+The ring has 60 pads of 80 um. Of these, 40 carry signals, six are VDD and six
+VSS core supplies, and four are IOVDD and four IOVSS. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The south row carries
+the AFE bus in the ball order of the AFE. It is full and fixes the die.
 
 .. list-table::
    :header-rows: 1
@@ -520,14 +579,14 @@ A bus runs from its most significant bit in the direction of its row.
 Die and core
 ~~~~~~~~~~~~
 
-The platform's pad frame puts a 70 um bond pad and a 70 um seal-ring offset
-outside 180 um pad cells, so the pad row starts 320 um inside the die edge.
-Twenty-four pads at an 82 um pitch (2 um of I/O filler between neighbours)
-need 1,968 um, so the die is 1,968 + 2 x 320 = 2,608 um square.
+The pad frame of the platform places a 70 um bond pad and a 70 um seal-ring
+offset outside 180 um pad cells. The pad row therefore starts 320 um inside
+the die edge. Twenty-four pads at an 82 um pitch (2 um of I/O filler between
+neighbours) need 1,968 um, and the die is 1,968 + 2 x 320 = 2,608 um square.
 
 The core is sized for 52% utilization, counted as standard cells and memories
-over the core area. Once every flop is a scan flop the cells take 0.585 mm2 and
-the six memories 0.781 mm2, so the core is sqrt(1.366 / 0.52) = 1,622 um
+over the core area. With scan flops throughout, the cells take 0.585 mm2 and
+the six memories 0.781 mm2. The core is then sqrt(1.366 / 0.52) = 1,622 um
 square. It is centred in the die, which leaves 173 um between the core and the
 pad cells for the core ring and the pad connections. The die does not grow for
 the core.
@@ -535,74 +594,107 @@ the core.
 Memory placement
 ~~~~~~~~~~~~~~~~
 
-The memories have every signal pin on one long edge on Metal2 and block Metal1
-to Metal4. They are placed R0 or MX only, so their Metal4 supply pins stay
-upright under the horizontal Metal5 straps, and every pin edge faces a logic
+The memories have all signal pins on one long edge, on Metal2, and block
+Metal1 to Metal4. They are placed R0 or MX only, to keep their Metal4 supply
+pins upright under the horizontal Metal5 straps. Each pin edge faces a logic
 region. Channels between memories are at least 40 um.
 
 The arrangement follows the data flow from the south pads to the north pads.
-Positions below are in the core's own coordinates, with the origin at its
-south-west corner:
+The four lane memories take the corners of the core with their pins towards
+its middle. Positions are in core coordinates, with the origin at the
+south-west corner of the core.
 
-- The four lane memories take the corners of the core with their pins towards
-  its middle. Lanes 0 and 1 are in the north (R0, pins down, y 1,402 to
-  1,622) and lanes 2 and 3 in the south (MX, pins up, y 0 to 220). Each lane
-  tile fills the space in front of its memory, 313 um deep including its read
-  strip.
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Orientation
+     - Place (core coordinates, um)
+   * - lanes 0 and 1
+     - R0, pins down
+     - north corners, y 1,402 to 1,622
+   * - lanes 2 and 3
+     - MX, pins up
+     - south corners, y 0 to 220
+   * - noise map
+     - MX, pins up
+     - x 278 to 1,062, y 541 to 732, standing on the south lane tiles
+   * - profile
+     - R0, pins down into the detector that writes it
+     - east corner of the detector region, against the core edge and the lane 1 tile
+
+The logic regions sit between them:
+
+- Each lane tile fills the space in front of its memory, 313 um deep including
+  its read strip.
 - The 251 um gap between the south lane memories holds the AFE receiver and
   the clk_half registers, between the ``afe_data`` pads and ``afe_clk``. The
   ``afe_conv_clk``, ``afe_run`` and ``afe_gain`` pads lie 400 to 750 um west of
   it, in front of lane memory 2.
-- The noise map (MX, pins up, x 278 to 1,062, y 541 to 732) stands on the south
-  lane tiles. The detector and the report FIFO, which the detector fills, take
-  the core east of the west column, from the noise map's pins up to the north
-  lane tiles (y 756 to 1,081).
-- The profile memory (R0) stands in the east corner of the detector's region,
-  against the core edge and the lane 1 tile, with its pins down into the
-  detector that writes it. In the middle of the region it split the
-  detector's logic (R15).
+- The detector and the report FIFO, which the detector fills, take the core
+  east of the west column, from the pins of the noise map up to the north lane
+  tiles (y 756 to 1,081).
 - The register file and the SPI target take the column above the detector,
   from y 1,081 up through the gap between the north lane memories to the core
   edge, under the SPI pads (242 by 541 um).
 - The west column (x 0 to 274, y 537 to 1,085) holds the slot loop, the BIST
   and the clock and reset unit. It is next to the ``osc_clk`` pad, which keeps
-  the root of the clock tree and the BIST's path to the south memories short.
+  the root of the clock tree and the path from the BIST to the south memories
+  short.
 
-The logic is spread over the whole core. The cells take about a third of the
-core that the memories leave free. The lane tiles' depth and the west column's
-width are set from the cell areas at the floorplan so that the lane tiles, the
-detector and the column are filled alike. At the first synthesis' areas, every
-region is 37% to 39% full after the repair buffers join it (afe_rx 33%).
-Global placement runs at a target density of 0.45, just above that fill, so no
-region leaves a large part empty. Two areas carry no region and take the
-sample bus registers, the clock tree and the repair buffers: the column above
-the receiver (251 by 320 um) and the strip east of the noise map (560 by
-191 um). The sample bus to lanes 0 and 1 and the detector's nets to lanes 2
-and 3 run round the noise map's east end through that strip. The floorplan
-check measures the largest square in the placed core that holds no logic cell
-outside the memories and their halos, which must stay under 300 um.
+The profile memory stands in the east corner of the detector region, because
+in the middle of the region it splits the logic of the detector (R15).
 
-Every unit is kept in its place by a placement region, and the capture
-registers of the lane and noise memories by a strip of their own at the memory
-pins. A cell that the resizer leaves across a region's edge is moved inside
-before detailed placement, because the legalizer otherwise places the whole
-region again from its corners (R09). A buffer that the resizer leaves on a
-memory joins the nearest region.
+Logic spread
+~~~~~~~~~~~~
 
-The clock tree's always-on part still reaches every memory clock pin, the
-register file and SPI target in the north gap, the receiver's synchronizers in
-the south gap and the detector's host read port, in addition to the west
-column. It switches for the whole idle period and is counted in the power
-figures of runs/.
+We spread the logic over the whole core. The cells take about a third of the
+area that the memories leave free.
+
+The depth of the lane tiles and the width of the west column are set from the
+cell areas at the floorplan, to fill the lane tiles, the detector and the
+column alike. With the areas of the first synthesis, each region is 37% to 39%
+full once the repair buffers join it (afe_rx 33%). Global placement runs at a
+target density of 0.45, just above that fill, which leaves no large empty part
+in any region.
+
+Two areas carry no region and take the sample bus registers, the clock tree
+and the repair buffers. These are the column above the receiver (251 by
+320 um) and the strip east of the noise map (560 by 191 um). The sample bus to
+lanes 0 and 1 and the detector nets to lanes 2 and 3 run round the east end of
+the noise map through that strip.
+
+The floorplan check measures the largest square in the placed core that holds
+no logic cell outside the memories and their halos. It must stay under 300 um.
+
+Each unit is kept in place by a placement region, and the capture registers of
+the lane and noise memories by a separate strip at the memory pins. A cell
+that the resizer leaves across the edge of a region is moved inside before
+detailed placement, because the legalizer otherwise places the whole region
+again from its corners (R09). A buffer that the resizer leaves on a memory
+joins the nearest region.
+
+Besides the west column, the always-on part of the clock tree reaches these
+sinks:
+
+- all memory clock pins
+- the register file and SPI target in the north gap
+- the synchronizers of the receiver in the south gap
+- the host read port of the detector
+
+This part switches for the whole idle period and is counted in the power
+figures of the run records.
 
 Power grid
 ~~~~~~~~~~
 
 A core ring on TopMetal1 and TopMetal2 is tied to the supply pads. TopMetal1
-straps run vertically and TopMetal2 straps horizontally over the core, and
-Metal5 straps run horizontally over the memories, across their Metal4 supply
-pins, down to the Metal1 rails. Static drop is held to 2% at 1.25 times
-full-load power, so 1.6% at the workload's power.
+straps run vertically and TopMetal2 straps horizontally over the core. Metal5
+straps run horizontally over the memories, across their Metal4 supply pins,
+down to the Metal1 rails.
+
+Static drop is held to 2% at 1.25 times full-load power, which is 1.6% at the
+power of the workload.
 
 Timing budgets
 --------------
@@ -610,40 +702,59 @@ Timing budgets
 Memory read path
 ~~~~~~~~~~~~~~~~
 
-The accumulator memory's clock-to-``A_DOUT`` delay at the slow corner (1.08 V,
-125 C) is 6.56 ns into a light load and 6.70 ns into 0.06 pF. With the 5% late
-derate that is 6.89 to 7.04 ns. The read data passes the test-mode gate (about
-0.2 ns) into a scan flop at the memory pins (setup about 0.2 ns), and the clock
-uncertainty takes 0.26 ns, so about 1.0 ns of the 8.68 ns period is left before
-any credit from clock skew. For that reason every ``DOUT`` goes straight into a
-register at the pins, and the memory clocks branch off the tree ahead of the
-clock gates, so the capture registers see the clock later than the memory
-does.
+The clock-to-``A_DOUT`` delay of the accumulator memory at the slow corner
+(1.08 V, 125 C) is 6.56 ns into a light load and 6.70 ns into 0.06 pF. The
+read path then adds these terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - clock to ``A_DOUT`` with the 5% late derate
+     - 6.89 to 7.04
+   * - test-mode gate
+     - about 0.2
+   * - setup of the scan flop at the memory pins
+     - about 0.2
+   * - clock uncertainty
+     - 0.26
+   * - left of the 8.68 ns period, before any credit from clock skew
+     - about 1.0
+
+For that reason each ``DOUT`` goes straight into a register at the pins, and
+the memory clocks branch off the tree ahead of the clock gates. The capture
+registers then see the clock later than the memory does.
 
 Hold margins
 ~~~~~~~~~~~~
 
 The flow repairs hold after the tree with 0.08 ns in hand at the slow and fast
-corners, on parasitics estimated from global routing. Those estimates overstate
-the wire delay of the clock tree, more on the root gate's long branches than on
-the balance's delay cells, so short paths between the two lost up to 0.19 ns
-once routed and R13 missed hold by 27 ps at the fast corner. The routed
-database therefore gets two more rounds of repair before the GDS, each on
-parasitics extracted as sign-off extracts them (one extraction, with the
-capacitance scaled by 1.12, 1 and 0.88 for the slow, typical and fast corners).
-The first round also gives a buffer to each group of clock loads more than
-400 um from their driver, because the sparse always-on registers left leaf
-nets of up to 2 mm, and repairs capacitance and slew on the data nets. Both
-rounds keep 0.03 ns of hold and 0.02 ns of setup margin, place only the new
-cells and route the touched nets again. The second round repairs the hold that
-the first round's clock buffers moved. Each mode and corner is then timed in a
-session of its own.
+corners, on parasitics estimated from global routing. Those estimates
+overstate the wire delay of the clock tree, more on the long branches of the
+root gate than on the delay cells of the balance. Short paths between the two
+lose up to 0.19 ns once routed, and without further repair the fast corner
+misses hold (R13).
+
+We therefore give the routed database two more rounds of repair before the
+GDS. Both rounds work on parasitics extracted as sign-off extracts them, from
+one extraction with the capacitance scaled by 1.12, 1 and 0.88 for the slow,
+typical and fast corners. Both keep 0.03 ns of hold and 0.02 ns of setup
+margin, place only the new cells and route the touched nets again.
+
+- The first round repairs capacitance and slew on the data nets. It also
+  buffers each group of clock loads more than 400 um from their driver,
+  because the sparse always-on registers leave leaf nets of up to 2 mm.
+- The second round repairs the hold that the clock buffers of the first round
+  moved.
+
+Each mode and corner is then timed in a separate session.
 
 Report latency
 ~~~~~~~~~~~~~~
 
-With one-frame tip and ring windows, the detector's RTL needs these cycles
-after the last ring sample leaves the FIFO:
+With one-frame tip and ring windows, the detector RTL needs these cycles after
+the last ring sample leaves the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +768,7 @@ after the last ring sample leaves the FIFO:
    * - winner select
      - 6
      - 145
-   * - re-read of the winner's tip entries
+   * - re-read of the tip entries of the winner
      - 136
      - 281
    * - tip centroids
@@ -673,8 +784,11 @@ after the last ring sample leaves the FIFO:
      - 267
      - 721
 
-The report is due at 640, so 186 cycles are left. The next tip pass starts no
-earlier than 951 cycles after the ring window ends (the 691-cycle gap, a
-256-cycle window and four cycles), which leaves 230 cycles after the noise
-update. A burst period shorter than that gap delays the next tip pass behind
-the update, so the specification requires the 6 us gap.
+The report is written at cycle 454, which leaves 186 cycles of the latency
+requirement in "Detector schedule and latency".
+
+The next tip pass starts no earlier than 951 cycles after the ring window ends
+(the 691-cycle gap, a 256-cycle window and four cycles). That leaves 230
+cycles after the noise update. A burst period shorter than that gap delays
+the next tip pass behind the update, and the specification requires the
+6 us gap for that reason.
