@@ -137,8 +137,10 @@ electrodes modulo 128 and checks each marker against its count:
 A sample that is already integrated is never taken out. An early marker inside
 a window's first 128 samples restarts that window's product-only pass (see the
 plan, section "Sample pipeline"). A word written while the FIFO is full is
-dropped, ``ERRORS.OVERFLOW`` counts and the burst is flagged invalid. At the
-specified clock rates the FIFO never fills.
+dropped, ``ERRORS.OVERFLOW`` counts, IRQ OVERFLOW is set and the burst open at
+that moment is flagged invalid. A dropped word takes no electrode count and no
+burst timer count, so the next marker is seen early and handled as the table
+above says. At the specified clock rates the FIFO never fills.
 
 While ``CTRL.AFE_RUN`` is 0 the receiver's clock is gated, so ``afe_data``,
 ``afe_valid`` and ``afe_frame`` are ignored whatever ``afe_clk`` does. After
@@ -337,6 +339,10 @@ Control fields
   mode the hypotheses in ``HYP_ENABLE`` integrate. LOCKED, LOCK_HYP and
   ``HYP_ENABLE`` are sampled when a tip window opens and hold for that whole
   burst, so a change in mid-burst takes effect at the next tip window.
+- A LOCK_HYP of ``NUM_HYP`` or more (4 to 7) enables no hypothesis. A locked
+  burst then has no winner and no report, takes the acquisition step and has a
+  loop error of 0, as a search burst with ``HYP_ENABLE`` at 0 does. CTRL reads
+  back the value written.
 - DP_RESET holds the core datapath in reset while 1: receiver core side,
   broadcast, lanes, detector, slot loop and the report FIFO. AFE_RESET holds
   the receiver's clk_afe side in reset while 1. Registers, SPI and BIST are not
@@ -429,8 +435,10 @@ a burst uses it. The outcome of each such case is given below.
    * - BIST start (register or pin) while BIST runs
      - ignored
    * - BIST and reception
-     - BIST owns every memory. Bursts that overlap it are flagged invalid and have no winner, and the noise map is initialised again when BIST ends
+     - BIST owns every memory. Bursts that overlap it are flagged invalid and have no winner, and the noise map is initialised again when BIST ends. BIST does not touch the lanes' products or the slot loop, so such a burst still gets the loop error of its tip window in ``LOOP_STATE``, and then takes the acquisition step with the integrator unchanged
    * - host ``PROFILE_DATA`` read during BIST
+     - returns zero and does not increment the address
+   * - host ``PROFILE_DATA`` read while ``CTRL.DP_RESET`` is 1
      - returns zero and does not increment the address
    * - ``CTRL.DP_RESET`` during traffic
      - the burst in progress is abandoned without a report, the report FIFO is emptied, and the noise map is initialised again from the current ``NOISE_INIT`` after the release. The burst counter, the loop state, WINNER, TRACKING and PROFILE_BURST clear; ``TIP_START``, ``ERRORS``, ``IRQ_STATUS`` and every read-write register keep their values
@@ -463,6 +471,12 @@ snapshots. A snapshot already begun is finished, and STATUS.HOLD_ACTIVE rises
 when it has been, so the host must wait for HOLD_ACTIVE before it reads. While
 the hold is active no snapshot is written and ``PROFILE_BURST`` does not
 change. Clearing PROFILE_HOLD ends the hold at once, and HOLD_ACTIVE falls.
+
+``CTRL.DP_RESET`` holds HOLD_ACTIVE at 0 whatever PROFILE_HOLD is. A snapshot
+is never in progress after the release, so with PROFILE_HOLD set HOLD_ACTIVE
+is 1 again two core cycles after the write that clears DP_RESET takes effect,
+and no burst after the release writes a snapshot until PROFILE_HOLD is
+cleared. The profile memory keeps its contents through DP_RESET.
 
 Resets
 ------
@@ -501,11 +515,19 @@ Memory BIST
 A rising edge on ``bist_start`` (synchronized) or a write of 1 to
 ``CTRL.BIST_START`` runs March C- over all six memories through their BIST
 ports. ``bist_done`` and ``bist_fail`` hold the result until the next start,
-and ``BIST_RESULT`` names the failing memories. A run takes under 40,000 core
-cycles. The noise map is initialised again when BIST ends. Because the
-memories read zero with ``test_mode`` high, a BIST run in test mode reports
-every memory as failed. Its result stays when ``test_mode`` falls again, until
-the next start or reset.
+and ``BIST_RESULT`` names the failing memories. The noise map is initialised
+again when BIST ends. Because the memories read zero with ``test_mode`` high,
+a BIST run in test mode reports every memory as failed. Its result stays when
+``test_mode`` falls again, until the next start or reset.
+
+A run has a fixed length. STATUS.BIST_BUSY rises and ``bist_done`` falls on
+one rising edge of ``osc_clk``, and 5,124 cycles later ``bist_done`` rises and
+BIST_BUSY falls on the same edge. From the pin, the first of these edges is the
+second after the edge that first samples ``bist_start`` high, so ``bist_done``
+rises 5,126 cycles after that edge. From the register, it is the edge after
+the write takes effect, so ``bist_done`` rises 5,125 cycles after the write
+takes effect and 5,126 to 5,133 cycles after the 40th rising edge of
+``spi_sclk``.
 
 Test mode
 ---------

@@ -27,23 +27,36 @@ Each run is chosen with ``+test=NAME`` and reads its vectors from
    * - ``idle``
      - the idle schedule with no pen (power activity): three search scans of three burst periods, each ended by a CTRL write that clears RUN and AFE_RUN after the host has read STATUS and BURST_COUNT, and woken by one that sets them again. The stops between scans are rows of register reads (2 and 13, about 22,000 core cycles for the second) that show nothing changing while the clocks are off. No report
    * - ``resets``
-     - each reset alone in mid-traffic (``rst_n``, ``CTRL.DP_RESET``, ``CTRL.AFE_RESET``, an SPI transfer cut by ``spi_cs_n``), each followed by an access in the first cycle after the reset ends, the state that each reset clears or keeps, a ``PROFILE_DATA`` read while DP_RESET holds the detector, the burst timer restarting at the first marker, and a first burst that opens before NOISE_VALID
+     - each reset alone in mid-traffic (``rst_n``, ``CTRL.DP_RESET``, ``CTRL.AFE_RESET``, an SPI transfer cut by ``spi_cs_n``), each followed by an access in the first cycle after the reset ends, the state that each reset clears or keeps, the burst timer restarting at the first marker, and a first burst that opens before NOISE_VALID. PROFILE_HOLD is set while DP_RESET is held: HOLD_ACTIVE reads 0 until the release and 1 from then on, the first burst with a winner writes no snapshot, and the snapshot from before the reset is read back. ``PROFILE_DATA`` reads while DP_RESET is held return 0 and leave ``PROFILE_ADDR``
    * - ``host``
      - register reset values and access types, SPI read and write, W1C, interrupt, report FIFO overflow and drop counting, a report push and a ``REPORT_LO`` pop in one cycle, the clk_half domain in test mode
    * - ``frame_errors``
      - early marker at electrode 60, marker at count 1, early marker in a window's first frame, FIFO overflow; flags and counters
    * - ``modes``
-     - search to locked and back in mid-burst, a hypothesis disabled during the tip pass, a carrier hop
+     - search to locked and back in mid-burst, a hypothesis disabled during the tip pass, a carrier hop, and one burst locked to LOCK_HYP 5, which has no winner, an error of 0 and the acquisition step
    * - ``profile``
      - profile reads during a ring pass, the hold bit between snapshots, a read that meets a snapshot write, windows that open on the pen electrode for every hypothesis, an axis with no pen
    * - ``bist``
-     - BIST from the pin and from the register, result bits, noise map initialised again afterwards, and a run in test mode, where every memory reads zero and must be reported failing
+     - BIST from the pin and from the register, result bits, noise map initialised again afterwards, and a run in test mode, where every memory reads zero and must be reported failing. Every run from the pin must end exactly 5,126 cycles after the edge that first samples ``bist_start``, and every run from the register 5,126 to 5,133 cycles after the 40th SCLK edge of the write. ``LOOP_STATE`` is read after the burst that BIST overlaps, whose error must be that of its tip window
    * - ``acquire``
      - a pen whose bursts start outside the windows, acquisition steps and then tracking
    * - ``windows``
-     - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part
+     - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part. In its second burst each early sample of the loop electrode is followed by an invalid word, and the sample after it by three. Then a receiver FIFO overflow (op 0x08) in the second ring frame of one burst, which must carry INVALID, and a restart of the timer with RUN. Last, a directed part drives the integrator into its clamp (below)
    * - ``afe_stopped``
      - an AFE that keeps ``afe_clk`` running while ``CTRL.AFE_RUN`` is 0. Two bursts are received, then AFE_RUN is cleared with RUN left set, and 3,545 words follow with the pen's bursts, an early marker, a marker at count 1 and a marker with ``afe_valid`` low. STATUS, IRQ_STATUS, ERRORS, BURST_COUNT, TIP_START and LOOP_STATE are then read and must be unchanged. After AFE_RUN is set again, 45 words and a marker with ``afe_valid`` low come before the first marker, which must restart electrode 0 and the burst timer. The receiver was in step with the AFE before the stop, so a receiver that only held its count would take those words and count an early marker. Four bursts follow, with reports equal to the model's
+
+The integrator clamp lies about 260 tracking bursts away at the largest
+gains, so ``windows`` ends with a directed part for it. The pen is present in
+the first frame of a two-frame tip window only, the NCO steps are 0 and
+LOOP_GAIN is 0xFFFF. Every tracking burst then has an error of 127, adds
+32,385 to the integrator and moves the window 127 samples earlier, and the
+pen's bursts come 127 words earlier as well, so the error stays at 127.
+BURST_PERIOD is 864, which keeps the 6 us gap after the ring window at the
+shortened spacing of 737 samples. LOOP_STATE, TIP_START and STATUS are read
+after bursts 1, 259, 260 and 261, and the integrator must read 32,385,
+8,387,715 and then 0x7FFFFF twice. The part sends about 193,000 words and
+takes about 5 s of the run. A first try with a period of 640, which left only
+129 samples after the ring window, lost the winner of some bursts and failed.
 
 Vector files
 ------------
@@ -109,10 +122,22 @@ An event is carried out before stream word ``index`` is sent. Its op:
      - latency mark: word ``index`` is the last sample of a ring window; the bench counts core cycles from sending it to ``irq_n`` falling, with reports read promptly before it
    * - 0x07
      - with ``data`` 1 the AFE keeps ``afe_clk`` running and sends the stream whether or not ``afe_run`` is high, with ``data`` 0 it stops again with ``afe_run``; stream paused
+   * - 0x08
+     - the next ``data[15:0]`` words are sent one per core cycle, from ``osc_clk`` delayed by 3.3 ns, so that the receiver FIFO overflows. The bench reads ``ERRORS`` before and after and requires OVERFLOW to have counted ``data[23:16]`` to ``data[31:24]`` words, FRAME to be unchanged and IRQ OVERFLOW to be set; stream paused before and after
 
 The model treats every paused event as landing exactly between two stream
-words. The bench waits over 1000 core cycles before a paused event, so the
-model also takes the noise map initialisation to have finished by then. When
+words. Which words a fast run (op 0x08) drops is not specified. The receiver
+takes at most one word every second cycle and its FIFO holds eight, so of N
+words sent in N cycles it drops from N/2 - 12 to N/2, the margin covering the
+capture register and the pointer crossing. The model drops the last words of
+the run, refuses a case whose outcome depends on the choice (a marker in the
+run, a window sample with data before the next marker, a window that opens
+before RUN restarts the timer, a read of ``ERRORS``), gives the burst the latest
+end that the range allows, and masks OVERFLOW in ``final.memh``. In
+``windows`` the RTL drops 10 of 32 words.
+
+The bench waits over 1000 core cycles before a paused event, so the model also
+takes the noise map initialisation to have finished by then. When
 reading, the bench reads ``REPORT_HI`` and then ``REPORT_LO`` whenever
 ``irq_n`` is low, and compares each report with the next line of
 ``reports.memh``. ``report_latency_cycles`` is the largest latency over the
@@ -252,7 +277,8 @@ Results and open items
 ----------------------
 
 Every one of the twelve runs passes under ``signoff run --only bench`` on the
-RTL of 39b0b96 (16 s of simulation together, none over 3.5 s), with ``FIGURE
+RTL of 7a8e0db (17.5 s of simulation together, ``windows`` the longest at
+about 6 s because of its clamp part), with ``FIGURE
 sample_throughput_permille 1000`` and ``FIGURE report_latency_cycles 463``.
 The latency is counted from driving the last ring word on the AFE pins, so it
 includes about six cycles of input capture and FIFO crossing on top of what
@@ -261,12 +287,33 @@ before the receiver's clock gate (7f3bf47), which still took AFE words while
 ``CTRL.AFE_RUN`` was 0: the words sent in the stop opened bursts and gave
 reports.
 
+The checks added with the clamp part, the fast run and the settled points were
+each seen to fail on a bad input. The RTL faults were put into a copy of the
+RTL outside the repository and the bench built on it, and the model faults
+into a copy of the model whose vectors were played on the RTL:
+
+- a BIST drain of two cycles instead of three: the pin runs of ``bist`` end
+  after 5,125 cycles against 5,126, which the earlier comparison of runs with
+  each other, within 16 cycles, let pass;
+- the overflow left out of the slot loop's burst error: the overflowed burst's
+  report in ``windows`` comes without INVALID;
+- the integrator clamp test stuck at 1: LOOP_STATE reads 0x807B047F after
+  burst 260 of the clamp part;
+- the early pipe's load term inverted: TIP_START after the burst with gaps in
+  ``windows`` reads 0xB3 against 0x99;
+- in the model, HOLD_ACTIVE shown while DP_RESET is held, a ``PROFILE_DATA``
+  read under DP_RESET that returns the memory and increments the address,
+  LOCK_HYP taken modulo 4, an error of 0 for a burst that BIST overlaps, and a
+  drop range of 1 to 8 words for the fast run: ``resets``, ``resets``,
+  ``modes``, ``bist`` and ``windows`` fail in turn.
+
 Coverage
 ~~~~~~~~
 
 ``make function`` also measures line and branch coverage of the RTL over all
-runs. The twelve runs reach 99.8% of the lines (1763 of 1767) and 99.5% of the
-branches (1034 of 1039), against bars of 90%. No run reaches these five places:
+runs. The twelve runs reach 99.8% of the lines (1763 of 1767) and 99.6% of the
+branches (1035 of 1039), against bars of 90%. The integrator clamp is now
+reached. No run reaches these four places:
 
 .. list-table::
    :header-rows: 1
@@ -281,38 +328,115 @@ branches (1034 of 1039), against bars of 90%. No run reaches these five places:
      - the fraction is negative only when the left neighbour is larger than the right one, which cannot happen at an axis's first electrode because its left neighbour counts as 0
    * - ``detector``: a profile read answered with zero because BIST started within three cycles of the request
      - the documents do not say which of the two goes first, so no run depends on it
-   * - ``slot_loop``: integrator clamp
-     - about 259 tracking bursts at full gain, beyond the bench's budget (the same place as the surviving mutant below)
 
-The mutant check catches 28 of 30 mutants over all modules and 17 of 20 in
-control logic. Five survivors are left, none of which shows at the ports within
-the bench's budget:
+Mutants
+~~~~~~~
+
+On the RTL of R16, which has not changed since, the mutant check catches 28 of 30 mutants over all modules
+and 19 of 20 in control logic, against 28 and 17 in R16. Sign-off replaces
+three more as proved equivalent (the drain counter below, a hold of the profile
+port's BIST pipe and the sample capture enable), and three survivors are left.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why the bench does not see it
-   * - ``slot_loop``: constant inverted in the negate select of the Q sums
-     - negating both Q sums leaves the loop error unchanged, because the magnitude takes the absolute value of Q
-   * - ``srx_core``: root clock-gate enable stuck at 1
-     - the root gate held open costs only power, which the power-ratio check on the routed chip measures
-   * - ``corr_lane``: ``acc_wr_en`` without reset
-     - its input is cleared during reset, so it is known one cycle after reset begins
+     - Outcome
    * - ``slot_loop``: integrator clamp test stuck at 1
-     - the clamp needs about 259 bursts at full gain to reach, beyond the bench's budget
+     - caught by the clamp part of ``windows``
    * - ``slot_loop``: the early pipe's term of the sample pipes' load enable inverted
-     - the enable is the OR of six pulse flags, and no run shows a difference at the ports; why no cycle depends on this term alone is not worked out yet
+     - caught by ``windows``, through the gaps round the loop electrode's early samples
+   * - ``slot_loop``: constant inverted in the negate select of the Q sums
+     - survives, equivalent (proof below)
+   * - ``srx_core``: root clock-gate enable stuck at 1
+     - survives, changes power only (argument below)
+   * - ``corr_lane``: ``acc_wr_en`` without reset
+     - survives, shows only in words that the documents leave undefined (argument below)
+   * - ``mbist``: ``busy`` stuck at 1 in the drain counter
+     - replaced by sign-off as proved, and the run length it would have moved is now checked exactly
 
-Points the documents leave open, which no run depends on: HOLD_ACTIVE after
-``CTRL.DP_RESET`` with PROFILE_HOLD set, a LOCK_HYP of 4 or more, the
-``LOOP_STATE`` error of a burst overlapped by BIST, the value and address
-increment of a ``PROFILE_DATA`` read while DP_RESET is held, how many AFE
-words after a change of ``CTRL.AFE_RUN`` still fall on the old side of it,
-and a change of AFE_RUN inside a burst. The ``resets`` run
-only checks that the SPI target goes on answering after that read. A FIFO
-overflow cannot be made with the vector events, so only the bench's own check
-in ``frame_errors`` covers it.
+The early pipe survived because its term rarely decides. The sample pipes load
+while a sample arrives (``smp_valid``), while a tip or ring tag is set or while a
+pulse is in the early, late or end pipe. A steady stream brings a sample every
+second cycle and the tag in the cycle between, so the early pipe's own term
+never decides, and the inverted term only makes the pipes load when no early
+pulse is in flight, which loads the same zeros. A gap shows the fault only
+when it follows the next sample too. An early sample of the loop electrode
+with one missing word after it is shifted twice and then waits. The following
+sample and its tag shift it twice more, a second gap stops it again, and it
+reaches the end of the pipe only with the sample after that. By then the lane's product
+register holds the following sample's product, so the early sum takes the
+neighbouring electrode's product and the error changes. ``windows`` now sends
+such gaps in one tracking burst.
+
+The negate select is equivalent. In the cycle after the I half of a product is
+added, the shared adder adds its Q half to the early or late Q sum, and the
+mutant subtracts it instead. The four sums start at zero with each tip window,
+because the last error step loads the idle adder's zero into them, and the Q
+sums take no other input until the error sequence. Under the mutant each Q sum
+is therefore the negation of the correct one modulo 2^24, wraps included. The
+first error steps replace each sum by its absolute value, negating it when bit
+23 is set, and the 24-bit absolute value of x and of -x modulo 2^24 are the
+same bits for every x, 0x800000 included. Nothing reads the Q sums before those
+steps except the sign that selects the negation, so from the absolute-value
+steps on both designs hold the same state, and ``LOOP_STATE``, the correction
+and ``TIP_START`` agree in every cycle. Sign-off's proof does not finish on
+the whole chip within its time limit, which is why it stays listed.
+
+The root clock gate's enable is the OR of receiver activity (which lingers
+eight cycles after the last pop), an open burst, the detector's busy flag,
+BIST and a noise map that is not yet initialised. Every register behind the
+gate either has a load enable of its own or takes a value that changes only
+while one of those terms is set (the broadcast's valid and bank, the
+detector's ring flag), so a gate held open makes those registers load the
+values they already hold, and only power changes. The bench cannot show it,
+because the datapath clock is not at a port and sign-off's bench check does
+not let the bench reach inside the design, so no assertion on that clock was
+added. Note also that the gate is open by design while RUN is low and the AFE
+runs, because the receiver's words keep it active. The power-ratio check on the
+routed chip would see the idle power rise, but it was not run for this note.
+
+``acc_wr_en`` without reset keeps its value through a reset. The lane clocks
+stop with the reset, so a reset that meets a write in flight leaves the enable
+high, and the accumulator memory, whose clock is not gated, takes that one
+write and repeats it unchanged until the lane's clock next runs, whose first
+edge clears the enable. BIST opens every lane clock, and owns port B while it
+runs. The word written is a sum from the burst that the reset abandoned. Every
+window writes each electrode's word with a product-only write before the
+detector reads it, except electrodes that an early marker makes the window
+skip, whose contents the documents leave undefined (those reports are
+compared under a mask). With the reset in place the same write lands or not
+depending on where in the cycle the reset falls. No output that the documents
+define can show the difference, so no run tests it.
+
+The drain counter's term ``busy & ~running`` lies inside the branch taken only
+while ``busy`` is 1, so ``busy`` stuck at 1 there changes nothing, and sign-off
+proves it. Its place is now also covered by the exact run length of the
+interface document.
+
+Points the documents leave open, which no run depends on: how many AFE words
+after a change of ``CTRL.AFE_RUN`` still fall on the old side of it, and a
+change of AFE_RUN inside a burst. HOLD_ACTIVE after ``CTRL.DP_RESET`` with
+PROFILE_HOLD set, a LOCK_HYP of 4 or more, the ``LOOP_STATE`` error of a burst
+that BIST overlaps and a ``PROFILE_DATA`` read while DP_RESET is held are now
+given in the interface document and checked in ``resets``, ``modes`` and
+``bist``. A receiver FIFO overflow is made with op 0x08 in ``windows``, next to
+the bench's own check at twice the word rate in ``frame_errors``.
+
+Three weaknesses were found by reading the RTL and the constraints, and no run
+shows any of them:
+
+- The RTL uses ``WINDOW`` as it stands and does not sample it when the tip
+  window opens, as the plan first said. The model refuses a ``WINDOW`` write
+  inside a burst, so no run makes one. The plan and the interface document now
+  give the RTL's behaviour, and the host writes ``WINDOW`` while RUN is low or
+  between bursts.
+- The SPI input delay lets ``spi_mosi`` settle within 40 ns of the rising SCLK
+  edge. A mode 0 host may change MOSI on the falling edge, 50 ns after the
+  rising one at 10 MHz, and that case is not timed.
+- Many outcomes under "Where requests meet" in the interface document are read
+  from the RTL and not exercised by a run. The integration notes list them
+  under "Open items".
 
 The memories' datasheet forbids an access in the cycle before and the cycle
 after BIST_EN changes. A BIST run started in mid-window can break that rule,

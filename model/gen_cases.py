@@ -13,7 +13,7 @@ from srx_model import (CTRL, HYP_ENABLE, STATUS, IRQ_STATUS, ERRORS, NOISE_INIT,
                        TIP_START, WINDOW, LOOP_GAIN, LOOP_STATE, BURST_COUNT, REPORT_HI, PROFILE_ADDR,
                        PROFILE_DATA, PRODUCT_SHIFT, NCO_STEP0, CTRL_RUN, CTRL_AFE_RUN, CTRL_LOCKED,
                        CTRL_DP_RESET, CTRL_AFE_RESET, CTRL_PROFILE_HOLD, CTRL_LOCK_HYP_SHIFT,
-                       IRQ_OVERFLOW, ELECTRODES, NUM_HYP)
+                       ELECTRODES, NUM_HYP)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -115,6 +115,7 @@ class Afe:
         self.noise = noise
         self.electrode = electrode
         self.invalid_left = 0
+        self.silent_left = 0
         self.forced = []
         self.literal = []
 
@@ -124,6 +125,10 @@ class Afe:
 
     def pause(self, words):
         self.invalid_left += words
+
+    def silence(self, words):
+        """The next valid words carry zero data, without pen or noise."""
+        self.silent_left += words
 
     def inject(self, words):
         """Send these (valid, frame, data) words next, outside the electrode count."""
@@ -143,6 +148,9 @@ class Afe:
         level = self.random.gauss(0.0, self.noise)
         if self.pen is not None:
             level += self.pen.level(index, electrode)
+        if self.silent_left:
+            self.silent_left -= 1
+            level = 0.0
         data = max(-2048, min(2047, int(round(level))))
         return 1, int(electrode == 0), data & 0xFFF
 
@@ -158,7 +166,6 @@ class Case:
         self.words = []
         self.events = []
         self.marks = []
-        self.open_fields = ()
 
     @property
     def index(self):
@@ -185,6 +192,11 @@ class Case:
 
     def read(self, address):
         return self.event(srx.OP_READ, address)
+
+    def fast(self, words):
+        """Send the next words at twice the word rate, so that the receiver FIFO overflows."""
+        self.event(srx.OP_AFE_FAST, data=srx.fast_event_data(words))
+        self.send(words)
 
     # Waits
 
@@ -262,10 +274,8 @@ class Case:
         lines = []
         for address in sorted(values):
             mask = 0xFFFFFFFF
-            if address == ERRORS and "overflow" in self.open_fields:
+            if address == ERRORS and chip.overflow_slack:
                 mask &= ~(0xFFF << 12)
-            if address == IRQ_STATUS and "overflow" in self.open_fields:
-                mask &= ~IRQ_OVERFLOW
             lines.append((address, mask, values[address] & mask))
         address = chip.registers[PROFILE_ADDR]
         if chip.profile[address] is not None and not chip.detector_busy():
@@ -451,13 +461,28 @@ def resets():
     case.send(marker - 8 - case.index)
     for address in (STATUS, BURST_COUNT, LOOP_STATE, TIP_START, IRQ_STATUS):
         case.read(address)
+
+    # PROFILE_HOLD set while the datapath is held, and a profile read then. The
+    # hold is active from the release, so the first burst with a winner writes
+    # no snapshot and the one from before the reset can still be read.
+    snapped = case.chip.bursts[-2]
+    case.write(CTRL, run_ctrl(CTRL_DP_RESET | CTRL_PROFILE_HOLD))
+    case.read(STATUS)
+    read_profile(case, snapped.tip_peak - 1, 2)
+    case.read(PROFILE_ADDR)
     case.write(TIP_START, near_start)
-    case.write(CTRL, run_ctrl())
+    case.write(CTRL, run_ctrl(CTRL_PROFILE_HOLD))
     early = case.until_ring_end()
     case.until_idle()
+    case.read(STATUS)
     case.read(TIP_START)
     case.write(TIP_START, near_start)
-    case.bursts(4)
+    held = case.until_ring_end()
+    case.until_idle()
+    case.read(STATUS)
+    read_profile(case, snapped.tip_peak - 1, 3)
+    case.write(CTRL, run_ctrl())
+    case.bursts(3)
 
     # Receiver reset with the AFE quiet long enough for the first marker after
     # the release to bring the windows back onto the pen
@@ -483,6 +508,7 @@ def resets():
     case.bursts(4)
     case.end()
     assert early.before_noise
+    assert held.winner is not None and case.chip.bursts[-1].winner is not None
     check_winners(case, pen, missing=(early,))
     return case
 
@@ -514,7 +540,6 @@ def host():
 def frame_errors():
     pen = search_pen(31, carrier=1)
     case = search_case("frame_errors", pen, 32)
-    case.open_fields = ("overflow",)
     case.bursts(2)
 
     # Early marker at electrode 60
@@ -570,9 +595,23 @@ def modes():
     case.write(HYP_ENABLE, ALL_HYP)
     case.until_ring_end()
     case.bursts(4)
+
+    # Locked to a hypothesis beyond NUM_HYP for one burst, then the window put back
+    case.until_idle()
+    tip_start = case.chip.registers[TIP_START]
+    case.write(CTRL, run_ctrl(CTRL_LOCKED | (5 << CTRL_LOCK_HYP_SHIFT)))
+    case.read(CTRL)
+    beyond = case.until_ring_end()
+    case.until_idle()
+    for address in (STATUS, LOOP_STATE, TIP_START, BURST_COUNT):
+        case.read(address)
+    case.write(CTRL, run_ctrl())
+    case.write(TIP_START, tip_start)
+    case.bursts(2)
     case.end()
     assert disabled.winner != 2
-    check_winners(case, pen, skip=(disabled,))
+    assert beyond.enables == [] and beyond.decision == "acquisition" and beyond.error == 0
+    check_winners(case, pen, skip=(disabled,), missing=(beyond,))
     return case
 
 
@@ -646,9 +685,11 @@ def bist():
     case.until_position(150)
     case.event(srx.OP_BIST)
     case.until_idle()
+    case.read(LOOP_STATE)
     case.write(TIP_START, tip_start)
     case.bursts(4)
     case.end()
+    assert overlapped.error != 0 and overlapped.decision == "acquisition"
     check_winners(case, pen, missing=(rejected, overlapped))
     return case
 
@@ -686,21 +727,91 @@ def windows():
 
     # Locked to the pen at the largest loop gains. The pen comes 250 samples
     # late for three bursts, and the corrections run past the clamp both ways.
+    # In the second burst the early samples of the loop electrode stand in gaps
+    # of the sample stream.
+    locked = CTRL_LOCKED | (1 << CTRL_LOCK_HYP_SHIFT)
     case.until_settled()
     case.write(PRODUCT_SHIFT, srx.RESET_VALUES[PRODUCT_SHIFT])
     case.write(LOOP_GAIN, gain)
-    case.write(CTRL, run_ctrl(CTRL_LOCKED | (1 << CTRL_LOCK_HYP_SHIFT)))
-    for _ in range(8):
+    case.write(CTRL, run_ctrl(locked))
+    for number in range(8):
+        if number == 1:
+            gapped = case.until_open()
+            gaps_after_loop_samples(case, gapped)
         case.until_ring_end()
         case.until_idle()
         case.read(TIP_START)
         case.read(LOOP_STATE)
+
+    # Receiver FIFO overflow in the second ring frame. The AFE is silent over the
+    # ring window, so the dropped words move no position, and the ring offset
+    # puts the last ring sample well ahead of the next marker, so the overflow
+    # alone flags the burst. RUN is then cleared and set again, because the
+    # timer has lost the dropped words.
+    case.until_settled()
+    opening = (case.afe.electrode + case.words_to_next_open()) % ELECTRODES
+    length = (tip_frames + ring_frames) * ELECTRODES + offset
+    wide = offset + (OVERFLOW_RING_END - opening - length + 1) % ELECTRODES
+    case.write(WINDOW, window_value(tip_frames, ring_frames, wide))
+    flagged = case.until_open()
+    case.until_position(flagged.tip_length)
+    case.afe.silence(wide + ring_frames * ELECTRODES + ELECTRODES)
+    case.until_position(flagged.ring_start + ELECTRODES)
+    until_electrode(case, (OVERFLOW_FIRST_ELECTRODE,))
+    case.fast(OVERFLOW_WORDS)
+    case.until_idle()
+    case.write(CTRL, CTRL_AFE_RUN | (AFE_GAIN << 12) | locked)
+    case.until_settled()
+    case.write(WINDOW, window_value(tip_frames, ring_frames, offset))
+    case.write(CTRL, run_ctrl(locked))
+    burst = 0
+    while pen.burst_start(burst) < case.index:
+        burst += 1
+    case.write(TIP_START, pen.burst_start(burst) - case.index)
+    case.bursts(3)
     case.end()
     check_winners(case, pen)
+    assert flagged.invalid and flagged.report is not None and flagged.report & 0xFFFFFF == 0
+    least, _ = srx.fast_drops(OVERFLOW_WORDS)
+    assert electrode_of(case, flagged.ring_last_index) == OVERFLOW_RING_END + least
+    assert sum(burst.invalid for burst in case.chip.bursts) == 1
+    assert case.chip.errors_frame == 1
     corrections = [srx.loop_correction(burst.integrator, burst.error, gain & 0xFF)
                    for burst in case.chip.bursts if burst.locked and burst.decision == "tracking"]
     assert max(corrections) > 127 and min(corrections) < -127, corrections
     return case
+
+
+# A run of 32 words at twice the rate starts at electrode 2 and the ring window
+# ends at electrode 70, which leaves at least 12 ring samples after the run and
+# at least 40 words from the last ring sample to the marker, whatever the drops.
+OVERFLOW_WORDS = 32
+OVERFLOW_FIRST_ELECTRODE = 2
+OVERFLOW_RING_END = 70
+
+
+def electrode_of(case, index):
+    """Electrode that the AFE sent with word 'index'."""
+    count = 0
+    for valid, frame, _ in reversed(case.words[:index + 1]):
+        if valid and frame:
+            return count
+        count += valid
+    raise AssertionError("no marker before word %d" % index)
+
+
+def gaps_after_loop_samples(case, burst):
+    """Invalid words after each early sample of the loop electrode: one after it
+    and three after the sample that follows, so that the loop's pipes must carry
+    the sample across gaps in the stream."""
+    assert burst.loop_electrode is not None
+    early = (burst.tip_frames // 2) * ELECTRODES
+    while case.chip.burst is burst and burst.position < early:
+        case.send()
+        if (case.afe.electrode - 1) % ELECTRODES == burst.loop_electrode and burst.position <= early:
+            case.afe.pause(1)
+            case.send(2)
+            case.afe.pause(3)
 
 
 # The AFE keeps afe_clk running and sends pen words, marker errors and ghost

@@ -31,6 +31,12 @@ STREAMING_WRITE_WORDS = 512
 # reset pulse. None of them may carry a marker.
 CHIP_RESET_WORDS = 16
 
+# Least and most words that the receiver FIFO drops of a run of words sent at
+# twice the word rate, as words taken below this many words under half the run
+# and at most half the run: the FIFO holds eight, pops come at most every second
+# cycle, and a few words sit in the capture register and the pointer crossing.
+FAST_DROP_MARGIN = 12
+
 # REGISTERS
 ID = 0x00
 CTRL = 0x01
@@ -148,10 +154,11 @@ OP_READ = 0x04
 OP_BIST = 0x05
 OP_LATENCY = 0x06
 OP_AFE_FREE = 0x07
+OP_AFE_FAST = 0x08
 OP_STREAMING_WRITE = 0x80
 OP_END = 0xFF
 
-PAUSED_OPS = (OP_WRITE, OP_CHIP_RESET, OP_READ, OP_BIST, OP_AFE_FREE)
+PAUSED_OPS = (OP_WRITE, OP_CHIP_RESET, OP_READ, OP_BIST, OP_AFE_FREE, OP_AFE_FAST)
 
 # Registers whose value the detector changes after the tip window, so a host
 # read must not land while it is at work.
@@ -306,6 +313,16 @@ def noise_step(mean, spread, magnitude, alpha):
     return new_mean, new_spread
 
 
+def fast_drops(words):
+    """Least and most words dropped of a run of words sent at twice the rate."""
+    return max(0, words // 2 - FAST_DROP_MARGIN), words // 2
+
+
+def fast_event_data(words):
+    least, most = fast_drops(words)
+    return words | (least << 16) | (most << 24)
+
+
 def pack_report(invalid, hop, locked, winner, number, positions):
     tip_row, tip_column, ring_row, ring_column = positions
     return ((int(invalid) << 63) | (int(hop) << 62) | (int(locked) << 61)
@@ -381,6 +398,7 @@ class Burst:
         self.decision = None
         self.tip_start = None
         self.integrator = None
+        self.slack = 0
 
 
 # CHIP
@@ -407,6 +425,7 @@ class Chip:
         self.registers = dict(RESET_VALUES)
         self.errors_frame = 0
         self.errors_overflow = 0
+        self.overflow_slack = 0
         self.errors_drop = 0
         self.irq_sticky = 0
         self.bist_done = False
@@ -433,6 +452,12 @@ class Chip:
         self.hold_active = bool(self.registers[CTRL] & CTRL_PROFILE_HOLD)
         self.noise_valid = False
         self.last_ring_index = None
+        self.last_ring_slack = 0
+        self.fast_left = 0
+        self.fast_taken_left = 0
+        self.fast_burst = None
+        self.receiver_slack = 0
+        self.timer_known = True
 
     def initialise_noise(self):
         init = self.registers[NOISE_INIT]
@@ -463,7 +488,12 @@ class Chip:
         if burst is not None and burst.tip_end_index is not None:
             return True
         last = self.last_ring_index
-        return last is not None and self.index <= last + DETECTOR_WORDS + extra
+        return last is not None and self.index <= last + DETECTOR_WORDS + self.last_ring_slack + extra
+
+    def burst_may_be_open(self):
+        """A burst is open, or one whose end a fast run delayed may still be."""
+        last = self.last_ring_index
+        return self.burst is not None or (last is not None and self.index <= last + self.last_ring_slack)
 
     def flag_burst(self):
         if self.burst is not None:
@@ -486,7 +516,7 @@ class Chip:
             value |= STATUS_NOISE_VALID
         if self.bist_done:
             value |= STATUS_BIST_DONE
-        if self.hold_active:
+        if self.hold_active and not self.ctrl(CTRL_DP_RESET):
             value |= STATUS_HOLD_ACTIVE
         if self.tracking:
             value |= STATUS_TRACKING
@@ -509,6 +539,8 @@ class Chip:
             return self.irq_sticky | (IRQ_REPORT if self.fifo else 0)
         if address == ERRORS:
             return self.errors_frame | (self.errors_overflow << 12) | (self.errors_drop << 24)
+        if address == PROFILE_DATA and self.ctrl(CTRL_DP_RESET):
+            return 0
         if address == BIST_RESULT:
             return 0
         if address == LOOP_STATE:
@@ -527,6 +559,8 @@ class Chip:
         return self.registers.get(address, 0)
 
     def read(self, address):
+        if address == ERRORS and self.overflow_slack:
+            raise ModelError("ERRORS read while its OVERFLOW count is known only within a range")
         if address in DETECTOR_REGISTERS and self.detector_busy():
             raise ModelError("read of %s while the detector is at work" % REGISTER_NAMES[address])
         if address == PROFILE_DATA and self.detector_busy() and not self.hold_active:
@@ -536,7 +570,7 @@ class Chip:
         value = self.peek(address)
         if address == REPORT_LO and self.fifo:
             self.fifo.pop(0)
-        if address == PROFILE_DATA:
+        if address == PROFILE_DATA and not self.ctrl(CTRL_DP_RESET):
             self.registers[PROFILE_ADDR] = (self.registers[PROFILE_ADDR] + 1) & 0xFF
         return value
 
@@ -544,6 +578,7 @@ class Chip:
         data &= 0xFFFFFFFF
         if address == ERRORS:
             self.errors_frame = self.errors_overflow = self.errors_drop = 0
+            self.overflow_slack = 0
             return
         if address == IRQ_STATUS:
             self.irq_sticky &= ~(data & 0x1E)
@@ -572,12 +607,13 @@ class Chip:
         if streaming and not (new & changed & (CTRL_DP_RESET | CTRL_AFE_RESET)):
             raise ModelError("streaming writes only set a reset")
         if changed & CTRL_RUN and not new & CTRL_RUN:
-            if self.burst is not None:
+            if self.burst_may_be_open():
                 raise ModelError("RUN cleared inside a burst")
             self.timer = 0
+            self.timer_known = True
         if changed & CTRL_PROFILE_HOLD and self.detector_busy():
             raise ModelError("PROFILE_HOLD changed while a snapshot may be in progress")
-        if changed & CTRL_AFE_RUN and self.burst is not None:
+        if changed & CTRL_AFE_RUN and self.burst_may_be_open():
             raise ModelError("AFE_RUN changed inside a burst")
         self.registers[CTRL] = new
 
@@ -685,6 +721,51 @@ class Chip:
         self.reading = True
         self.deliver()
 
+    def afe_fast(self, data):
+        """The next words are sent at twice the word rate, and the FIFO drops some of them.
+
+        Which words are dropped is not specified, only their number within a range. The
+        model takes the first words and drops the last, and refuses what would depend on
+        the choice: a marker in the run, a window sample with data before the next marker,
+        a window opening before RUN is cleared, and the OVERFLOW count until ERRORS is
+        cleared. A burst that reaches its end within the range waits its latest end."""
+        words = data & 0xFFFF
+        least, most = fast_drops(words)
+        if (data >> 16) & 0xFF != least or (data >> 24) & 0xFF != most:
+            raise ModelError("fast run of %d words gives the wrong drop range" % words)
+        if least == 0:
+            raise ModelError("a fast run of %d words need not overflow" % words)
+        if not self.ctrl(CTRL_AFE_RUN) or self.afe_free or self.fast_left:
+            raise ModelError("fast run while the AFE is stopped or another runs")
+        self.fast_left = words
+        self.fast_taken_left = words - least
+        self.fast_burst = self.burst
+        self.errors_overflow = min(self.errors_overflow + least, 0xFFF)
+        self.overflow_slack += most - least
+        self.irq_sticky |= IRQ_OVERFLOW
+        self.flag_burst()
+        self.receiver_slack = most - least
+        self.timer_known = False
+        if self.burst is not None:
+            self.burst.slack = most - least
+
+    def fast_word(self, valid, frame):
+        """Return True when this word of a fast run is dropped."""
+        self.fast_left -= 1
+        if valid and frame:
+            raise ModelError("marker at word %d in a fast run" % self.index)
+        dropped = False
+        if valid:
+            if self.fast_taken_left:
+                self.fast_taken_left -= 1
+            else:
+                dropped = True
+        if self.fast_left == 0:
+            burst = self.fast_burst
+            if burst is not None and (self.burst is not burst or burst.position + 8 >= burst.length):
+                raise ModelError("the burst of a fast run could end before its overflow counts")
+        return dropped
+
     def deliver(self):
         while self.reading and self.fifo:
             self.delivered.append((self.index, self.fifo.pop(0)))
@@ -720,6 +801,8 @@ class Chip:
             pass
         elif op == OP_AFE_FREE:
             self.afe_free = bool(data & 1)
+        elif op == OP_AFE_FAST:
+            self.afe_fast(data)
         else:
             raise ModelError("unknown event op 0x%02X" % op)
         return None
@@ -737,9 +820,14 @@ class Chip:
             raise ModelError("valid word %d while a streaming AFE_RESET may land" % index)
         if valid and frame and index < self.quiet_words_until:
             raise ModelError("marker at word %d during a chip reset pulse" % index)
+        if self.fast_left and self.fast_word(valid, frame):
+            self.index = index + 1
+            return
         self.index = index + 1
         if not valid or self.ctrl(CTRL_DP_RESET) or self.ctrl(CTRL_AFE_RESET):
             return
+        if frame and self.receiver_slack:
+            self.check_marker_after_drops()
         electrode, restart, error = self.receiver.take(frame)
         if error:
             self.count_frame_error()
@@ -747,6 +835,15 @@ class Chip:
             return
         if self.ctrl(CTRL_RUN):
             self.sample(index, electrode, to_signed(data, 12), restart)
+
+    def check_marker_after_drops(self):
+        """The first marker after a fast run must be early for every number of drops."""
+        receiver = self.receiver
+        slack = self.receiver_slack
+        self.receiver_slack = 0
+        if receiver.synced and 2 <= receiver.count - slack and receiver.count <= ELECTRODES - 1:
+            return
+        raise ModelError("the marker at word %d after a fast run is not surely early" % self.index)
 
     def sample(self, index, electrode, sample, restart):
         registers = self.registers
@@ -756,6 +853,9 @@ class Chip:
         if burst is None:
             if tick != registers[TIP_START]:
                 return
+            if not self.timer_known:
+                raise ModelError("tip window at word %d after a fast run, before RUN restarts the timer"
+                                 % index)
             burst = self.open_burst(index)
 
         position = burst.position
@@ -771,6 +871,9 @@ class Chip:
             if offset == 0 or (restart and burst.first_left[window] > 0):
                 burst.first_left[window] = ELECTRODES
             first = burst.first_left[window] > 0
+            if (self.receiver_slack or self.fast_left) and (first or sample != 0 or window == 0):
+                raise ModelError("window sample at word %d depends on the words a fast run dropped"
+                                 % index)
             if first:
                 burst.first_left[window] -= 1
             address = (burst.bank << 8) | (window << 7) | electrode
@@ -794,6 +897,7 @@ class Chip:
             self.finish(burst)
             self.burst = None
             self.last_ring_index = index
+            self.last_ring_slack = burst.slack
 
     def open_burst(self, index):
         registers = self.registers

@@ -487,6 +487,88 @@ def test_status_fields_and_datapath_reset():
     assert chip.bursts[-1].number == 0 and chip.bursts[-1].enables == []
 
 
+def test_hold_active_through_datapath_reset():
+    chip = Chip(small_setup())
+    go = srx.CTRL_RUN | srx.CTRL_AFE_RUN
+    chip.write(srx.CTRL, go | srx.CTRL_DP_RESET | srx.CTRL_PROFILE_HOLD)
+    assert not chip.read(srx.STATUS) & srx.STATUS_HOLD_ACTIVE
+    chip.write(srx.CTRL, go | srx.CTRL_PROFILE_HOLD)
+    chip.settle()
+    assert chip.read(srx.STATUS) & srx.STATUS_HOLD_ACTIVE
+    run_words(chip, frames_from(0, 1000))
+    assert chip.bursts[0].winner == 0
+    assert chip.profile == [None] * 256
+    assert chip.read(srx.STATUS) >> srx.STATUS_PROFILE_BURST_SHIFT == 0
+
+
+def test_profile_read_while_datapath_reset_is_held():
+    chip = Chip()
+    chip.profile = list(range(256))
+    chip.write(srx.PROFILE_ADDR, 7)
+    chip.write(srx.CTRL, srx.CTRL_DP_RESET)
+    assert chip.read(srx.PROFILE_DATA) == 0
+    assert chip.peek(srx.PROFILE_ADDR) == 7
+    chip.write(srx.CTRL, 0)
+    assert chip.read(srx.PROFILE_DATA) == 7
+    assert chip.peek(srx.PROFILE_ADDR) == 8
+
+
+def test_lock_hyp_beyond_num_hyp():
+    locked = srx.CTRL_LOCKED | (4 << srx.CTRL_LOCK_HYP_SHIFT)
+    chip = Chip(small_setup(tip_frames=2, period=900, tip_start=20))
+    run_words(chip, frames_from(0, 1700))
+    assert [burst.winner for burst in chip.bursts] == [0, 0]
+    chip.write(srx.CTRL, srx.CTRL_RUN | srx.CTRL_AFE_RUN | locked)
+    assert chip.peek(srx.CTRL) >> srx.CTRL_LOCK_HYP_SHIFT & 7 == 4
+    run_words(chip, frames_from(1700 % 128, 900))
+    beyond = chip.bursts[-1]
+    assert beyond.enables == [] and beyond.winner is None and beyond.report is None
+    assert beyond.decision == "acquisition" and beyond.error == 0
+    assert chip.peek(srx.TIP_START) == 20 + 2 * 64
+
+
+def test_burst_overlapped_by_bist_keeps_its_loop_error():
+    chip = Chip(small_setup(tip_frames=2, period=900, tip_start=20))
+    for n, (valid, frame, _) in enumerate(frames_from(0, 3 * 900)):
+        if n == 2 * 900 + 20 + 100:
+            chip.apply(srx.OP_BIST)
+        phase = (n - 20) % 900
+        chip.word(valid, frame, 400 if 128 <= phase < 256 else 100)
+    tracked, overlapped = chip.bursts[1], chip.bursts[2]
+    assert tracked.decision == "tracking" and tracked.error == overlapped.error < 0
+    assert overlapped.bist_hit and overlapped.decision == "acquisition"
+    assert chip.peek(srx.LOOP_STATE) & 0xFF == overlapped.error & 0xFF
+    assert chip.peek(srx.LOOP_STATE) >> 8 == tracked.integrator & 0xFFFFFF
+
+
+def test_fast_run_counts_drops_within_a_range():
+    assert srx.fast_drops(32) == (4, 16)
+    assert srx.fast_event_data(32) == 0x10040020
+    chip = Chip(small_setup(tip_frames=1, ring_frames=2, period=800))
+    run_words(chip, frames_from(120, 8 + 128 + 130))
+    burst = chip.burst
+    chip.apply(srx.OP_AFE_FAST, data=srx.fast_event_data(32))
+    assert burst.invalid and chip.peek(srx.IRQ_STATUS) & srx.IRQ_OVERFLOW
+    assert chip.peek(srx.ERRORS) >> 12 & 0xFFF == 4
+    with pytest.raises(ModelError):
+        chip.read(srx.ERRORS)
+    chip.word(1, 0, 0)
+    with pytest.raises(ModelError):
+        chip.word(1, 0, 100)
+
+
+def test_fast_run_refuses_a_marker_or_a_second_run():
+    chip = Chip(small_setup(tip_frames=1, ring_frames=2, period=800, tip_start=500))
+    run_words(chip, frames_from(120, 20))
+    chip.apply(srx.OP_AFE_FAST, data=srx.fast_event_data(32))
+    with pytest.raises(ModelError):
+        chip.apply(srx.OP_AFE_FAST, data=srx.fast_event_data(32))
+    with pytest.raises(ModelError):
+        chip.word(1, 1, 0)
+    with pytest.raises(ModelError):
+        Chip().apply(srx.OP_AFE_FAST, data=32)
+
+
 # GENERATED CASES
 
 @pytest.mark.parametrize("name", RUN_NAMES)

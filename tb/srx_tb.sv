@@ -79,6 +79,9 @@ module srx_tb;
   localparam int SPI_READ_EDGE8_CYCLES = 88;
   localparam int STALL_CYCLES = 20000;
   localparam int BIST_CYCLES = 40000;
+  localparam int BIST_PIN_CYCLES = 5126;       // from the edge that first samples bist_start high
+  localparam int BIST_WRITE_CYCLES = 5125;     // from the cycle in which the CTRL write takes effect
+  localparam int WRITE_EFFECT_CYCLES = 8;
   localparam int LATENCY_LIMIT = 650;
   localparam int LATENCY_TIMEOUT = 5000;
   localparam int MAX_FAILURES = 5;
@@ -100,6 +103,18 @@ module srx_tb;
   // Cycles from sending the last ring word of a burst to the start of a read
   // whose request lands in the middle of that burst's ring pass
   localparam int PROFILE_READ_DELAY = 285;
+
+  // Integrator clamp: a two-frame tip window with the pen in its first frame only
+  // gives err = 127 in every tracking burst, which adds 127 x 255 = 32385 at KI 255
+  // and moves the window 127 samples earlier. The pen's bursts come that much
+  // earlier too, so the integrator passes 2^23 - 1 in the 260th tracking burst.
+  // The period leaves the 6 us gap after the ring window even with the step.
+  localparam int CLAMP_PERIOD = 864;
+  localparam int CLAMP_STEP = 127;
+  localparam int CLAMP_ERROR = 127;
+  localparam int CLAMP_GAIN_STEP = CLAMP_ERROR * 255;
+  localparam int CLAMP_BURSTS = 260;
+  localparam logic [23:0] INTEGRATOR_MAX = 24'h7F_FFFF;
 
   // PORTS
   logic osc_clk = 1'b0;
@@ -244,6 +259,7 @@ module srx_tb;
   always @(afe_gain) gain_change_cycle = cycle;
 
   longint bist_done_cycle = 0;
+  longint bist_sample_cycle = 0;
   int bist_done_rises = 0;
   always @(posedge bist_done) begin
     bist_done_cycle = cycle;
@@ -417,7 +433,7 @@ module srx_tb;
           event_count = i;
           break;
         end
-        if (!(op inside {8'h00, 8'h80, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07})) begin
+        if (!(op inside {8'h00, 8'h80, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08})) begin
           fail($sformatf("%s line %0d has the unknown op 0x%02h", path, i, op));
           ok = 0;
         end
@@ -473,6 +489,9 @@ module srx_tb;
 
   bit pen_on = 1'b1;
   bit pen_split = 1'b0;
+  bit pen_early_only = 1'b0;
+  int pen_period = PEN_PERIOD;
+  int pen_step = 0;
   int pen_row = 10;
   int pen_col = 68;
   int pen_level = PEN_LEVEL;
@@ -486,15 +505,24 @@ module srx_tb;
   int unsigned mark_index = 0;
   longint mark_cycle = 0;
 
+  // Word of the pen burst in progress. Bursts come every pen_period words, and from
+  // the third on pen_step words earlier each.
+  function automatic int pen_phase(input int unsigned index);
+    if (pen_step == 0 || index < pen_period) return index % pen_period;
+    return (index - pen_period) % (pen_period - pen_step);
+  endfunction
+
   // A glitch word restarts the electrode count, so the chip sees an early marker there.
-  // With pen_split the second frame of a two-frame tip window carries pen_level_late.
+  // With pen_split the second frame of a two-frame tip window carries pen_level_late,
+  // and with pen_early_only the pen is there in the first frame of each burst alone.
   function automatic logic [15:0] pen_word(input int unsigned index);
     int level;
     int phase;
     logic [11:0] sample;
     if (longint'(index) == pen_glitch_word) pen_electrode = 0;
-    phase = index % PEN_PERIOD;
+    phase = pen_phase(index);
     level = (pen_split && phase >= 128 && phase < 256) ? pen_level_late : pen_level;
+    if (pen_early_only && phase >= 128) level = 0;
     sample = (pen_on && (pen_electrode == pen_row || pen_electrode == pen_col)) ? level[11:0] : 12'h000;
     pen_word = {1'b1, pen_electrode == 0, 2'b00, sample};
     pen_electrode = (pen_electrode + 1) % 128;
@@ -723,9 +751,11 @@ module srx_tb;
   endtask
 
   // BIST
+  // The next edge is the first to sample the pin high.
   task automatic pulse_bist_pin();
     @(posedge osc_clk);
     #1 bist_start = 1'b1;
+    bist_sample_cycle = cycle + 1;
     wait_cycles(4);
     #1 bist_start = 1'b0;
   endtask
@@ -743,16 +773,26 @@ module srx_tb;
 
   // Pin start: bist_done falls within the synchronizer delay, then rises at the end.
   task automatic bist_from_pin(input string what, output int duration, input logic failing = 1'b0);
-    longint start;
     bit was_done;
     was_done = bist_done;
-    start = cycle;
     pulse_bist_pin();
     if (was_done) begin
       for (int i = 0; i < 16 && bist_done === 1'b1; i++) @(posedge osc_clk);
       if (bist_done !== 1'b0) fail($sformatf("%s: bist_done did not fall at the start", what));
     end
-    bist_wait(start, what, duration, failing);
+    bist_wait(bist_sample_cycle, what, duration, failing);
+    if (duration != BIST_PIN_CYCLES)
+      fail($sformatf("%s: bist_done rose %0d cycles after the edge that sampled bist_start, expected %0d",
+                     what, duration, BIST_PIN_CYCLES));
+  endtask
+
+  // Register start: the write takes effect on one of the WRITE_EFFECT_CYCLES edges after the 40th SCLK edge.
+  task automatic check_bist_write_length(input int duration, input string what);
+    if (duration <= BIST_WRITE_CYCLES || duration > BIST_WRITE_CYCLES + WRITE_EFFECT_CYCLES)
+      fail($sformatf("%s: bist_done rose %0d cycles after the last SCLK edge of the write, expected %0d to %0d",
+                     what, duration, BIST_WRITE_CYCLES + 1, BIST_WRITE_CYCLES + WRITE_EFFECT_CYCLES));
+    else
+      $display("NOTE %s: bist_done %0d cycles after the last SCLK edge of the write", what, duration);
   endtask
 
   // The memories read zero in test mode. Leaving test mode does not reset the
@@ -774,6 +814,32 @@ module srx_tb;
       if (status[2]) return;
     end
     fail($sformatf("%s: STATUS.NOISE_VALID not set after BIST", what));
+  endtask
+
+  // Words sent one per core cycle overflow the receiver FIFO. The case gives the
+  // least and most words that may be dropped, which OVERFLOW must count.
+  task automatic afe_fast_run(input int unsigned index, input logic [31:0] data, input string what);
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int unsigned words;
+    int dropped;
+    words = data[15:0];
+    reg_read(REG_ERRORS, errors_before);
+    select_afe_clock(1'b1);
+    word_gate = index + words;
+    wait_words(index + words);
+    wait (!word_on_bus);
+    select_afe_clock(1'b0);
+    wait_cycles(SETTLE_CYCLES);
+    reg_read(REG_ERRORS, errors_after);
+    dropped = int'(errors_after[23:12]) - int'(errors_before[23:12]);
+    $display("NOTE %s: %0d of %0d words at twice the rate dropped", what, dropped, words);
+    if (dropped < int'(data[23:16]) || dropped > int'(data[31:24]))
+      fail($sformatf("%s: OVERFLOW counts %0d of %0d words sent at twice the rate, expected %0d to %0d", what,
+                     dropped, words, data[23:16], data[31:24]));
+    if (errors_after[11:0] != errors_before[11:0])
+      fail($sformatf("%s: FRAME moved from %0d to %0d in a run without markers", what, errors_before[11:0], errors_after[11:0]));
+    reg_expect(REG_IRQ_STATUS, IRQ_OVERFLOW, IRQ_OVERFLOW, {what, ": OVERFLOW status"});
   endtask
 
   // VECTOR PLAYER
@@ -837,6 +903,10 @@ module srx_tb;
         8'h07: begin
           pause_at(index);
           set_afe_free(data[0]);
+        end
+        8'h08: begin
+          pause_at(index);
+          afe_fast_run(index, data, $sformatf("event %0d", e));
         end
         default: fail($sformatf("event %0d has the unknown op 0x%02h", e, op));
       endcase
@@ -907,14 +977,17 @@ module srx_tb;
   // Starts the pen on a freshly reset chip. Burst b then opens at word b * PEN_PERIOD
   // for as long as every burst has a winner and TIP_START stays 0.
   task automatic pen_begin(input bit present = 1'b1, input logic [31:0] window = 32'h0000_0011,
-                           input bit collect_now = 1'b1);
+                           input bit collect_now = 1'b1, input int period = PEN_PERIOD);
     report_collect = 1'b1;
     collected.delete();
     reports_read = 0;
-    reg_write(REG_BURST_PERIOD, PEN_PERIOD);
+    reg_write(REG_BURST_PERIOD, period);
     if (window != 32'h0000_0011) reg_write(REG_WINDOW, window);
     pen_on = present;
     pen_split = 1'b0;
+    pen_early_only = 1'b0;
+    pen_period = period;
+    pen_step = 0;
     pen_row = 10;
     pen_col = 68;
     pen_level = PEN_LEVEL;
@@ -1282,12 +1355,13 @@ module srx_tb;
                "two reports waiting and burst 2 tracking before DP_RESET");
     reg_expect(REG_ERRORS, 32'd1, '1, "early marker in the gap");
     reg_write(REG_TIP_START, 32'd16);
-    reg_write(REG_CTRL, CTRL_GO | CTRL_DP_RESET);
+    reg_write(REG_PROFILE_ADDR, 32'(pen_row));
+    reg_write(REG_CTRL, CTRL_GO | CTRL_DP_RESET | CTRL_PROFILE_HOLD);
 
-    // The detector is held in reset, so what this PROFILE_DATA read returns and
-    // whether it moves PROFILE_ADDR are left open. The reads after it must still be answered.
-    reg_read(REG_PROFILE_DATA, value);
-    reg_expect(REG_STATUS, 32'h0, '1, "STATUS cleared by DP_RESET");
+    // The snapshot of burst 1 holds the pen at this address, but the detector is held
+    reg_expect(REG_PROFILE_DATA, 32'h0, '1, "PROFILE_DATA while DP_RESET is held");
+    reg_expect(REG_PROFILE_ADDR, 32'(pen_row), '1, "PROFILE_ADDR after a PROFILE_DATA read while DP_RESET is held");
+    reg_expect(REG_STATUS, 32'h0, '1, "STATUS cleared by DP_RESET, HOLD_ACTIVE low with PROFILE_HOLD set");
     reg_expect(REG_BURST_COUNT, 32'h0, '1, "BURST_COUNT cleared by DP_RESET");
     reg_expect(REG_TIP_START, 32'd16, '1, "TIP_START kept through DP_RESET");
     reg_expect(REG_ERRORS, 32'd1, '1, "ERRORS kept through DP_RESET");
@@ -1295,8 +1369,9 @@ module srx_tb;
     expect_irq(1'b1, "report FIFO emptied by DP_RESET");
     resume();
     pause_at(2 * PEN_PERIOD + 500);
-    reg_write(REG_CTRL, CTRL_GO);
-    reg_expect(REG_STATUS, 32'h0, ST_FIFO | ST_NOISE_VALID, "read in the first cycle after DP_RESET clears");
+    reg_write(REG_CTRL, CTRL_GO | CTRL_PROFILE_HOLD);
+    reg_expect(REG_STATUS, ST_HOLD_ACTIVE, ST_FIFO | ST_NOISE_VALID | ST_HOLD_ACTIVE,
+               "read in the first cycle after DP_RESET clears, HOLD_ACTIVE with PROFILE_HOLD set");
     for (int i = 0; i < 2000; i++) begin
       @(posedge osc_clk);
       if (irq_n !== 1'b1) begin
@@ -1304,7 +1379,10 @@ module srx_tb;
         break;
       end
     end
-    reg_expect(REG_STATUS, ST_NOISE_VALID, '1, "noise map initialised after DP_RESET");
+    reg_expect(REG_STATUS, ST_NOISE_VALID | ST_HOLD_ACTIVE, '1, "noise map initialised after DP_RESET");
+    reg_expect(REG_PROFILE_DATA, {16'h0, PEN_MAG}, '1, "profile memory kept through DP_RESET");
+    reg_write(REG_CTRL, CTRL_GO);
+    reg_expect(REG_STATUS, ST_NOISE_VALID, '1, "HOLD_ACTIVE falls with PROFILE_HOLD after DP_RESET");
     reg_expect(REG_SCORE_MIN, reset_value(REG_SCORE_MIN), '1, "registers kept through DP_RESET");
 
     // Reception restarts at the marker of word 2648, which is counted as 0, so
@@ -1391,11 +1469,13 @@ module srx_tb;
     // From the pin, idle
     chip_reset();
     check(bist_done === 1'b0 && bist_fail === 1'b0, "bist_done and bist_fail low after reset");
-    start = cycle;
     pulse_bist_pin();
     reg_expect(REG_STATUS, ST_BIST_BUSY, ST_BIST, "BIST_BUSY while BIST runs");
-    bist_wait(start, "BIST from the pin", first_duration);
-    $display("NOTE BIST run takes %0d cycles", first_duration);
+    bist_wait(bist_sample_cycle, "BIST from the pin", first_duration);
+    $display("NOTE BIST run takes %0d cycles from the edge that samples the pin", first_duration);
+    check(first_duration == BIST_PIN_CYCLES,
+          $sformatf("BIST from the pin: bist_done rose %0d cycles after the edge that sampled bist_start, expected %0d",
+                    first_duration, BIST_PIN_CYCLES));
     reg_expect(REG_BIST_RESULT, 32'h0, '1, "BIST_RESULT on good memories");
     reg_expect(REG_STATUS, ST_BIST_DONE, ST_BIST, "STATUS after BIST");
     reg_expect(REG_IRQ_STATUS, IRQ_BIST, '1, "BIST status");
@@ -1419,8 +1499,7 @@ module srx_tb;
     reg_write(REG_CTRL, CTRL_BIST_START);
     pulse_bist_pin();
     bist_wait(start, "BIST from the register", duration);
-    check(duration >= first_duration - 16 && duration <= first_duration + 16,
-          $sformatf("BIST restarted while busy: runs take %0d and %0d cycles", first_duration, duration));
+    check_bist_write_length(duration, "BIST from the register, restarted while busy");
     check(bist_done_rises == rises + 1, "bist_done rose more than once");
     reg_expect(REG_BIST_RESULT, 32'h0, '1, "BIST_RESULT after the register start");
     reg_read(REG_PROFILE_DATA, value);
@@ -1437,8 +1516,6 @@ module srx_tb;
 
     // Next start clears the failure
     bist_from_pin("BIST after test mode", duration);
-    check(duration >= first_duration - 16 && duration <= first_duration + 16,
-          $sformatf("BIST runs take %0d and %0d cycles", first_duration, duration));
     reg_expect(REG_BIST_RESULT, 32'h0, '1, "BIST_RESULT after test mode");
     reg_expect(REG_STATUS, ST_BIST_DONE, ST_BIST, "STATUS after BIST after test mode");
 
@@ -1460,8 +1537,6 @@ module srx_tb;
     expect_report_count(3, "bursts before BIST");
     collected.delete();
     bist_from_pin("BIST between bursts", duration);
-    check(duration >= first_duration - 4 && duration <= first_duration + 4,
-          $sformatf("BIST runs take %0d and %0d cycles", first_duration, duration));
     resume();
     pause_at(5 * PEN_PERIOD + 128 + 700);
     expect_report_count(0, "bursts after BIST with a high NOISE_INIT mean");
@@ -1475,7 +1550,9 @@ module srx_tb;
     pause_at(6 * PEN_PERIOD + 192 + 60);
     resume();
     reg_write(REG_CTRL, CTRL_GO | CTRL_BIST_START);
-    bist_wait(spi_edge_cycle, "BIST in traffic", duration);
+    start = spi_edge_cycle;
+    bist_wait(start, "BIST in traffic", duration);
+    check_bist_write_length(duration, "BIST from the register in traffic");
     word_gate = words_sent;
     reg_read(REG_BURST_COUNT, value);
     resume();
@@ -1710,6 +1787,44 @@ module srx_tb;
     expect_report_count(2, "tracking");
   endtask
 
+  // INTEGRATOR CLAMP
+  task automatic clamp_expect(input int burst, input logic [23:0] integrator, input string what);
+    int unsigned tip_start;
+    tip_start = ((-CLAMP_STEP * burst) % CLAMP_PERIOD + CLAMP_PERIOD) % CLAMP_PERIOD;
+    reg_expect(REG_LOOP_STATE, {integrator, 8'(CLAMP_ERROR)}, '1, what);
+    reg_expect(REG_TIP_START, tip_start, '1, {what, ": TIP_START"});
+    reg_expect(REG_STATUS, ST_TRACKING | ST_WINNER_VALID, ST_LOOP, {what, ": tracking winner 0"});
+  endtask
+
+  // Burst 0 opens at word 0 and burst 1 a period later; from then on each
+  // tracking step moves the next window CLAMP_STEP words earlier.
+  function automatic int unsigned clamp_ring_end(input int burst);
+    if (burst == 0) return 3 * 128 - 1;
+    return CLAMP_PERIOD + (burst - 1) * (CLAMP_PERIOD - CLAMP_STEP) + 3 * 128 - 1;
+  endfunction
+
+  task automatic check_windows();
+    deadline_ns += 3.0 * period_ns * clamp_ring_end(CLAMP_BURSTS + 1);
+    chip_reset();
+    reg_write(REG_LOOP_GAIN, 32'h0000_FFFF);
+    pen_begin(1'b1, 32'h0000_0012, 1'b0, CLAMP_PERIOD);
+    pen_early_only = 1'b1;
+    pen_step = CLAMP_STEP;
+
+    pause_at(clamp_ring_end(1) + 8);
+    clamp_expect(1, 24'(CLAMP_GAIN_STEP), "integrator after the first tracking step");
+    resume();
+    pause_at(clamp_ring_end(CLAMP_BURSTS - 1) + 8);
+    clamp_expect(CLAMP_BURSTS - 1, 24'((CLAMP_BURSTS - 1) * CLAMP_GAIN_STEP), "integrator one step below its clamp");
+    resume();
+    pause_at(clamp_ring_end(CLAMP_BURSTS) + 8);
+    clamp_expect(CLAMP_BURSTS, INTEGRATOR_MAX, "integrator clamped at 2^23 - 1");
+    resume();
+    pause_at(clamp_ring_end(CLAMP_BURSTS + 1) + 8);
+    clamp_expect(CLAMP_BURSTS + 1, INTEGRATOR_MAX, "integrator stays at its clamp");
+    word_gate = words_sent;
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     bit vectors_ok;
@@ -1738,6 +1853,7 @@ module srx_tb;
       "modes": check_modes();
       "profile": check_profile();
       "acquire": check_acquire();
+      "windows": check_windows();
       default: ;
     endcase
 
