@@ -532,12 +532,14 @@ takes effect and 5,126 to 5,133 cycles after the 40th rising edge of
 Test mode
 ---------
 
-With ``test_mode`` high, every clock gate is open, the clk_half domain runs on
-``osc_clk``, the reset synchronizers are bypassed so that ``rst_n`` resets the
-chip directly, and the memories' read data is forced to zero. A register
-behind a group clock gate then loads its next value on every edge, whatever
-its enable, so only scan and BIST results are defined in test mode, and the
-rest of the status (a report, its interrupt) is not. The four scan
+With ``test_mode`` high, the root, hypothesis and receiver clock gates are
+open, the clk_half domain runs on ``osc_clk``, the reset synchronizers are
+bypassed so that ``rst_n`` resets the chip directly, and the memories' read
+data is forced to zero. The register-group clock gates that synthesis infers
+open while ``scan_en`` is high and follow their enables otherwise, so the
+netlist behaves as the RTL in capture and in a BIST run. Only scan and BIST
+results are defined in test mode, and the rest of the status (a report, its
+interrupt) is not. The four scan
 chains shift on ``osc_clk``, ``afe_clk`` and ``spi_sclk`` at up to 25 MHz with
 ``scan_en`` high. The tester drives the three clocks in phase and holds
 ``rst_n`` high and ``spi_cs_n`` low, because the SPI shift registers are reset

@@ -42,8 +42,11 @@ utl::report "Scan flops: $flops, enable on [$scan_enable getName]"
 
 # CLOCK GATE TEST ENABLES
 # Synthesis leaves the test enable of each register-group clock gate on a tie
-# cell. It joins test_mode, as the gates in the RTL do, so that every gate is
-# open in test mode.
+# cell. It joins scan_en, so that the gates open for shift and follow their
+# enables in capture and in a BIST run in test mode. On test_mode, the BIST
+# address register, whose enable holds the address for one operation, moved on
+# every edge in test mode and the netlist ran a shorter, broken March sequence.
+# The gates in the RTL stay on test_mode.
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 if { $test_mode eq "NULL" } {
   utl::error FLW 943 "The test_mode pad drives no net."
@@ -69,11 +72,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 944 "Clock gate [$inst getName] has a test enable that is neither test_mode nor tied low."
   }
   $enable disconnect
-  $enable connect $test_mode
+  $enable connect $scan_enable
   if { [$net getITermCount] == 1 } {
     odb::dbInst_destroy [lindex $drivers 0]
     odb::dbNet_destroy $net
   }
   incr gates
 }
-utl::report "Clock gates joined to [$test_mode getName]: $gates"
+utl::report "Clock gates joined to [$scan_enable getName]: $gates"

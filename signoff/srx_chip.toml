@@ -106,7 +106,7 @@ reason = "read data is held in the core a few core cycles after the synchronized
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the four chains are stitched after global placement, so the RTL ties scan_out low; the test enables of the inferred clock gates are joined to test_mode at the floorplan, where synthesis tied them low"
+reason = "scan flops and the four chains are stitched after global placement, so the RTL ties scan_out low; the test enables of the inferred clock gates are joined to scan_en at the floorplan, where synthesis tied them low"
 
 [[allow]]
 what = "latch"
