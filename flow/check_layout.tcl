@@ -116,7 +116,8 @@ foreach inst [$block getInsts] {
     }
   } elseif { [string match sg13g2_slgcp* $master] } {
     incr gates
-    if { [[$inst findITerm SCE] getNet] ni $test_mode } {
+    set wanted [expr { [string match *.u_cell [$inst getName]] ? $test_mode : $scan_enable }]
+    if { [[$inst findITerm SCE] getNet] ni $wanted } {
       lappend bad_gates [plain_name $inst]
     }
   }
@@ -126,7 +127,7 @@ check [expr { $scan_flops > 0 && [llength $plain] == 0 }] \
 check [expr { [llength $bad_flops] == 0 }] \
   "[llength $bad_flops] scan flops off scan_en or with a floating scan input [lrange $bad_flops 0 4]"
 check [expr { [llength $bad_gates] == 0 }] \
-  "[llength $bad_gates] of $gates clock gates with a test enable off test_mode [lrange $bad_gates 0 4]"
+  "[llength $bad_gates] of $gates clock gates with a test enable off test_mode (gates of the RTL) or scan_en (inferred) [lrange $bad_gates 0 4]"
 
 # POWER GRID
 # check_power_grid stops with an error where a grid shape or an instance is cut

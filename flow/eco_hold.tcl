@@ -249,7 +249,12 @@ foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
 utl::report "Buffers on heavy data nets: $data_buffers"
 
 # DATA NETS
-log_cmd repair_design -cap_margin 10 -slew_margin 10
+# Only the first round repairs slew and capacitance. In the second, on nets
+# that it can only estimate, repair_design put a sg13g2_buf_1 on a scan enable
+# branch of 700 um that the extraction then found at 327 fF (R21).
+if { $::env(SRX_ECO_ROUND) == 1 } {
+  log_cmd repair_design -cap_margin 10 -slew_margin 10
+}
 
 log_cmd repair_timing -hold -hold_margin $::env(SRX_ECO_HOLD_MARGIN) \
   -setup_margin $::env(SRX_ECO_SETUP_MARGIN) -verbose
