@@ -196,7 +196,7 @@ The protocol rules on top of these, such as the lead of ``spi_cs_n`` before
 the first clock, are in the interface document (sections "AFE interface" and
 "SPI target").
 
-Setup and hold are met at all three corners in both modes (R17).
+Setup and hold are met at all three corners in both modes (R20).
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ Scan
 ----
 
 All flops are scan flops, stitched after placement into four chains of
-1,221 or 1,222 flops each (R17).
+1,221 or 1,222 flops each (R20).
 
 .. list-table::
    :header-rows: 1
@@ -336,16 +336,16 @@ the read data of the memories is forced to zero.
      - Run
    * - shift through all four chains in simulation of the final netlist
      - passes
-     - R17
+     - R20
    * - setup WNS at 25 MHz, slow, typical, fast
-     - +2.83, +3.74, +3.76 ns
-     - R17
+     - +2.80, +3.75, +3.76 ns
+     - R20
    * - hold WNS, slow, typical, fast
-     - +0.175, +0.086, +0.029 ns
-     - R17
+     - +0.152, +0.083, +0.026 ns
+     - R20
    * - shift-mode hold exceptions proven on the final netlist
      - 273 pins of 3 exceptions
-     - R17
+     - R20
 
 Only shift is constrained. There is no capture-mode constraint set and no
 ATPG pattern set, and capture timing and fault coverage are not known.
@@ -365,9 +365,9 @@ BIST runs March C- over all six memories, and it can be started two ways:
   ``bist_start``, ``bist_done`` and ``bist_fail`` alone.
 
 ``test_mode`` must be low, because with it high the memories read zero and
-all of them are reported failing. The interface document bounds the length of
-a run. The bench prints the cycle count of each run, but no run record keeps
-it. BIST overwrites all memories, bursts that overlap it have no winner, and
+all of them are reported failing. A run from the pin ends 5,126 cycles after
+the edge that samples ``bist_start`` (interface document, "Memory BIST"), and
+the bench checks that length on every run. BIST overwrites all memories, bursts that overlap it have no winner, and
 the noise map is initialised again afterwards.
 
 The datasheet of the memories forbids an access in the cycle before and after
@@ -391,20 +391,20 @@ the extracted parasitics and the gate-level activity of the bench runs
      - Limit
      - Run
    * - search, full load (bench ``workload``)
-     - 23.09 mW
+     - 23.30 mW
      - 100%
      -
-     - R17
+     - R20
    * - locked (bench ``locked``)
-     - 10.87 mW
-     - 47.1%
+     - 11.08 mW
+     - 47.5%
      - 45%
-     - R17
+     - R20
    * - idle at the 120 Hz wake-up schedule (bench ``idle``)
-     - 2.75 mW
-     - 11.9%
+     - 2.85 mW
+     - 12.2%
      - 15%
-     - R17
+     - R20
    * - scan shift, BIST
      - not measured
      -
@@ -412,12 +412,12 @@ the extracted parasitics and the gate-level activity of the bench runs
      -
 
 The power check of sign-off runs the ``workload`` bench on the final netlist
-and counts all instances, memories and pads included. It gives 28.46 mW at
-the typical corner for the database of R17. The split between VDD and IOVDD
+and counts all instances, memories and pads included. It gives 28.64 mW at
+the typical corner for the database of R20. The split between VDD and IOVDD
 was not recorded, and the supply currents are not known.
 
 The static IR drop at full-load power, fed from the supply pads, is 0.13%
-(1.5 mV) against 1.6% (R17). Dynamic drop, the IOVDD ring and current density
+(1.57 mV) against 1.6% (R20). Dynamic drop, the IOVDD ring and current density
 were not analysed, and the current of the pads themselves is left out of the
 drop.
 
@@ -469,17 +469,14 @@ its checks.
 Open items
 ----------
 
-- The chip is not signed off. The last whole ``make signoff`` ran on the
-  design of R13 (R18), and DRC has not been run since the floorplan changed
-  in R14.
+- The chip is not signed off. The last whole ``make signoff`` (R20) ended
+  with sign-off OPEN: DRC and LVS are clean, and the routing top-layer item
+  stands open as a tool problem, because it counts the port pins on the bond
+  pads. The route-layer check of the project finds no signal wire above
+  Metal5.
 - Locked power is above its limit (see "Power and IR drop").
-- Three always-on clock pins see 213 ps of slew at the typical corner against
-  150 ps, and one flop output (``rx_active``) drives 322.8 fF against 300 fF
-  (R17).
-- The routing top-layer item of sign-off stands open as a tool problem,
-  because it counts the port pins on the bond pads. The route-layer check of
-  the project finds no signal wire above Metal5.
-- The mutant and coverage checks last ran on R16.
+- The change of the inferred clock gates' test enable to ``scan_en`` (R21)
+  has not been through DRC, LVS and a whole sign-off run.
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
   ``rst_n`` pulse are not specified. The ``spi_mosi`` timing of a mode 0 host

@@ -438,23 +438,19 @@ shows any of them:
   from the RTL and not exercised by a run. The integration notes list them
   under "Open items".
 
-The exact BIST run length fails on the final netlist in test mode (gate-level
-``bist`` run on R17's netlist, every seed): ``bist_done`` rises 3,078 cycles
-after the sampling edge instead of 5,126. Synthesis puts the BIST address
-register behind an inferred clock gate whose enable holds the address for the
-first operation at each address. The flow joins every inferred gate's test
-enable to ``test_mode``, so in test mode the address moves on every edge, each
-of March elements 1 to 4 takes 512 cycles instead of 1,024, and the netlist
-reads even and writes odd addresses. The result is still "every memory
-failed", because the memories read zero in test mode, and the RTL passes the
-check, because it does not model the open gates. The RTL and the netlist agree
-cycle for cycle up to the first held address. The check stays in and fails
-until the design is changed, either with an address register whose enable
-carries no hold, as the other sequence registers of the BIST already have, or
-with the inferred gates' test enables on ``scan_en`` instead of ``test_mode``.
-Other registers behind inferred gates with a hold in their enable also differ
-from the RTL in test mode. They are not listed, and the interface document
-defines only scan and BIST results there.
+The exact BIST run length failed on the final netlist in test mode (gate-level
+``bist`` run on R17's netlist with this bench, every seed): ``bist_done`` rose
+3,078 cycles after the sampling edge instead of 5,126. Synthesis puts the BIST
+address register behind an inferred clock gate whose enable holds the address
+for the first operation at each address. The flow joined every inferred gate's
+test enable to ``test_mode``, so in test mode the address moved on every edge,
+each of March elements 1 to 4 took 512 cycles instead of 1,024, and the
+netlist read even and wrote odd addresses. The RTL passed, because it does not
+model the inferred gates, and the RTL and the netlist agreed cycle for cycle
+up to the first held address. Since ac80f23 the inferred gates take their test
+enable from ``scan_en``. On R21's netlist the ``bist`` run passes at gate level
+with the exact length, and so do the other eleven runs, the scan shift through
+the four chains and the equivalence check.
 
 The memories' datasheet forbids an access in the cycle before and the cycle
 after BIST_EN changes. A BIST run started in mid-window can break that rule,

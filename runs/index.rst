@@ -224,8 +224,41 @@ Runs
      - 0.680
      - 44,128
      - make signoff of R13
+   * - R19
+     - 7a8e0db
+     - make signoff, R17's design: GDS, whole sign-off run with DRC, project checks
+     - +0.477 (func, slow)
+     - 0
+     - +0.029 (func, fast)
+     - 0
+     - 0 (clean, 863 rules); LVS clean
+     - 0.683
+     - 43,833
+     - make signoff on the corner floorplan
+   * - R20
+     - 35f3d5a
+     - make signoff with the ECO's slew and capacitance repair, hand-off views and reports
+     - +0.561 (func, slow)
+     - 0
+     - +0.026 (func, fast)
+     - 0
+     - 0 (clean, 863 rules); LVS clean
+     - 0.684
+     - 43,943
+     - make signoff, slew and capacitance repaired
+   * - R21
+     - ac80f23
+     - GDS; sign-off's timing, clock, electrical, gate-level and equivalence groups, project checks; no DRC or LVS
+     - +0.361 (func, slow)
+     - 0
+     - +0.038 (func, fast)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - inferred gates on scan_en
 
-Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16, R17 and R18
+Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21
 (extracted parasitics, one corner a session), the hold ECO's own timing check
 (the same extraction and sessions) for R15, and the flow's own for R05, R09,
 R11 and R14. Each record is ``rNN_*.rst`` in this
@@ -233,5 +266,7 @@ folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R17's database. R18 failed that check because the file, then written from
-R13's database, lacked eight figures that the sign-off command now records.
+R20's database, with the design, bench, size, placement, slack, power, routing
+and constraint groups. R18 failed that check because the file, then written
+from R13's database, lacked eight figures that the sign-off command now
+records.

@@ -19,54 +19,57 @@ for board and test engineers in `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**. The last whole `make signoff` from a clean
-checkout ran at 0f16d36 (R18, 3 h 53 min) on R13's design: DRC over the whole
-deck and LVS clean on the finished GDS, with hold at the fast corner, both port
-skews and the power ratios open. Since then the floorplan was rearranged (the
-lane memories in the corners, regions that fill the core, R14 to R16), the RTL
-got load enables and a receiver clock gate for the power ratios (R15), and the
-routed database gets a two-round hold ECO that also splits long clock nets
-(R17). R17 ran the flow to the GDS with seal ring and fill, sign-off's
-timing, clock, electrical, routing, power, IR and LVS groups and the project's
-checks; R16, one step before it, ran every sign-off group but DRC. DRC was not run on
-the new floorplan. The misses stand in `signoff/pending` with their causes.
+checkout ran at 35f3d5a (R20, 3 h 57 min) on the corner floorplan, with the
+load enables and receiver clock gate of R15 and a two-round hold ECO that
+also repairs clock slew and heavy nets from the extraction. Sign-off gave
+SIGNOFF OPEN with 28 groups passed, and DRC over the whole deck and LVS are clean on the finished
+GDS. Open, each with its cause in `signoff/pending`: the locked power ratio
+(47.5% against 45%) and the routing top-layer item under a `tool:` row,
+because the check counts the port pins on the bond pads
+(`scripts/check_route_layers.py` shows that no signal wire leaves Metal1 to
+Metal5).
+
+Two changes came after R20 and have not been through a whole `make signoff`.
+The bench of a989eda checks the BIST run length exactly, which showed that in
+test mode the final netlist ran a shorter, broken March sequence, because the
+inferred clock gates were opened by `test_mode`. Since ac80f23 they take their
+test enable from `scan_en`, and R21 (flow and the main sign-off groups, no
+DRC or LVS) passes every bench run at gate level. Its hold ECO showed a weakness of the second round, which works on estimates
+for the nets it adds: with `repair_design` in it, one of its buffers reached
+327 fF, and without it (committed), one broadcast path missed hold by 0.026
+ns at the fast corner (R21, ECO only). Both are recorded in
+`runs/r21_scan_enable_gates.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R17 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.477 ns (R13: +0.050 ns) | R17 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.72, +3.14; +2.83, +3.74, +3.76 ns | R17 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.175, +0.086, +0.029 ns, both modes, after the hold ECO (R13: -0.027 ns at fast) | R17 |
-| Port skew at the port registers, both modes | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.18 and 0.70 ns (R13: 0.58 and 1.25 ns) | R17 |
-| Clock slew, capacitance | 150 ps at typical, 300 fF | 213 ps on 3 clock pins at typical (R16: 414 ps on 34); one flop output at 322.8 fF | R17 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R16 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R16 |
-| Core utilization | 52% | 53.4% after placement | R16 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R20 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.561 ns (R13: +0.050 ns) | R20 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.73, +3.16; +2.80, +3.75, +3.76 ns | R20 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.152, +0.083, +0.026 ns, both modes, after the hold ECO (R13: -0.027 ns at fast) | R20 |
+| Port skew at the port registers, both modes | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.32 and 0.84 ns (R13: 0.58 and 1.25 ns) | R20 |
+| Clock slew at typical | 150 ps | 75.8 ps (R17: 213 ps on 3 pins) | R20 |
+| Capacitance and slew against the cells' limits | none over | none over (R17: one flop output at 322.8 fF) | R20 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R20 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R20 |
+| Core utilization | 52% | 53.4% after placement | R20 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 220 um (R13: 430 um) | R16 |
-| Flops behind clock gates | at least 85% | 97.5% (R13: 94.1%) | R16 |
-| Cells | about 32,000 planned | 34,261 after synthesis, 43,833 routed | R17 |
-| Idle standard-cell power against full load | at most 15% | 11.9% (2.75 of 23.09 mW); R13 17.9% | R17 |
-| Locked standard-cell power against full load | at most 45% | 47.1% (10.87 of 23.09 mW); R16 46.5%, R13 55.8% | R17 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.13% (1.5 mV) | R17 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.15 to 4.71 ns for the middle 98%; memory clocks 1.76 to 1.94 ns | R17 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R17 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items | R16 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R17 |
-| Detailed route | no violation | 0 violations, no antenna violation | R17 |
-| LVS | clean | clean | R16, R17, R18 |
-| DRC with density, on the finished GDS | clean | clean over the whole deck (R13's design); not run on the new floorplan | R18 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | R16 |
-| Line and branch coverage | 90% | 99.8% and 99.5% | R16 |
+| Flops behind clock gates | at least 85% | 97.5% (R13: 94.1%) | R20 |
+| Cells | about 32,000 planned | 34,261 after synthesis, 43,943 routed | R20 |
+| Idle standard-cell power against full load | at most 15% | 12.2% (2.85 of 23.30 mW); R13 17.9% | R20 |
+| Locked standard-cell power against full load | at most 45% | 47.5% (11.08 of 23.30 mW); R17 47.1%, R13 55.8% | R20 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.13% (1.57 mV) | R20 |
+| Clock arrival of clk_core registers, slow corner | no bar | 3.26 to 4.98 ns for the middle 98% | R20 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R20 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items; with the exact BIST length of a989eda, passes on R21 | R20, R21 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R20 |
+| Detailed route | no violation | 0 violations, no antenna violation | R20 |
+| LVS | clean | clean | R20 |
+| DRC with density, on the finished GDS | clean | clean over the whole deck, 863 rules and density (R19 on R17's design too) | R20 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | bench of a989eda |
+| Line and branch coverage | 90% | 99.8% and 99.6% | bench of a989eda |
 
-Open at this point, each with its cause in `signoff/pending` and in the run
-records: the locked power ratio (47.1% against 45%), the clock slew of three
-always-on registers whose leaf net is still 1.6 mm long, and one flop output
-at 323 fF. Hold, setup and both port skews now pass. DRC and the function
-group's mutants and coverage were not run on R17; R16 ran every group but
-DRC, and R18, the last whole `make signoff`, ran on R13's design. The routing
-top-layer item stands open under a `tool:` row, because the check counts the
-port pins on the bond pads;
-`scripts/check_route_layers.py` shows that no signal wire leaves Metal1 to
-Metal5. The run table and the records are in `runs/`.
+The run table and the records are in `runs/`, the per-unit power table of
+R20 in `runs/power_breakdown.rst`.
 
 ## Building and testing
 
@@ -96,7 +99,7 @@ clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check and the
 proof of the shift-mode hold exceptions (`make shift-exceptions`), and last
 adds the reports to the hand-off (`make handoff-reports`). It takes
-about four hours on eight threads (R18: 3 h 53 min), the flow about an hour
+about four hours on eight threads (R20: 3 h 57 min), the flow about an hour
 with the ECO and the DRC deck's two slowest extra-rule decks, which run on one
 core each, almost three hours.
 
