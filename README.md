@@ -20,12 +20,12 @@ for board and test engineers in `doc/integration.rst`.
 
 The design is **not signed off**. The last whole `make signoff` from a clean
 checkout ran at 35f3d5a (R20, 3 h 57 min) on the corner floorplan, with the
-load enables and receiver clock gate of R15 and a two-round hold ECO that
-also repairs clock slew and heavy nets from the extraction. Sign-off gave
-SIGNOFF OPEN with 28 groups passed, and DRC over the whole deck and LVS are clean on the finished
-GDS. Open, each with its cause in `signoff/pending`: the locked power ratio
-(47.5% against 45%) and the routing top-layer item under a `tool:` row,
-because the check counts the port pins on the bond pads
+load enables and receiver clock gate of R15 and a two-round hold ECO that also
+repairs clock slew and heavy nets from the extraction. Sign-off gave SIGNOFF
+OPEN with 28 groups passed, and DRC over the whole deck and LVS are clean on
+the finished GDS. Open, each with its cause in `signoff/pending`: the locked
+power ratio (47.5% against 45%) and the routing top-layer item under a `tool:`
+row, because the check counts the port pins on the bond pads
 (`scripts/check_route_layers.py` shows that no signal wire leaves Metal1 to
 Metal5).
 
@@ -33,12 +33,12 @@ Two changes came after R20 and have not been through a whole `make signoff`.
 The bench of a989eda checks the BIST run length exactly, which showed that in
 test mode the final netlist ran a shorter, broken March sequence, because the
 inferred clock gates were opened by `test_mode`. Since ac80f23 they take their
-test enable from `scan_en`, and R21 (flow and the main sign-off groups, no
-DRC or LVS) passes every bench run at gate level. Its hold ECO showed a weakness of the second round, which works on estimates
-for the nets it adds: with `repair_design` in it, one of its buffers reached
-327 fF, and without it (committed), one broadcast path missed hold by 0.026
-ns at the fast corner (R21, ECO only). Both are recorded in
-`runs/r21_scan_enable_gates.rst`.
+test enable from `scan_en`, and R21 (flow and the main sign-off groups, no DRC
+or LVS) passes every bench run at gate level. Its hold ECO showed a weakness
+of the second round, which works on estimates for the nets it adds: with
+`repair_design` in it, one of its buffers reached 327 fF, and without it
+(committed), one broadcast path missed hold by 0.026 ns at the fast corner
+(R21, ECO only). Both are recorded in `runs/r21_scan_enable_gates.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
