@@ -69,6 +69,15 @@ clock arrives 0.75 ns later at the fast corner, because the first round put
 the ``bc_elec`` registers behind a buffer of their own. The second round had
 estimated +0.032 ns for it after its delay cell, so its estimate of the new
 nets was 0.058 ns short of the extraction, more than its margin of 0.03 ns.
-The committed ECO keeps ``repair_design`` in the first round only, and the
-hold miss stands in the pending list until a margin that covers the second
-round's error has been tried on a routed database.
+A third try raised the hold margin of both rounds to 0.06 ns on the command
+line (R21c, ECO only, not committed). Hold then passed, but the extra delay
+cells cost setup at the slow corner::
+
+    ECO timing func slow: setup -0.086 ns (8 at 0 or below), hold +0.180 ns (0 at 0 or below)
+    ECO timing func fast: setup +3.118 ns (0 at 0 or below), hold +0.015 ns (0 at 0 or below)
+
+The committed ECO keeps ``repair_design`` in the first round only and the
+margin at 0.03 ns, and the hold miss of R21b stands in the pending list. A
+wider margin moves the miss to setup, so the next step is a third round on
+the second round's extraction that repairs only the endpoints left, with
+delay cells where setup has room.
