@@ -179,27 +179,46 @@ handoff-reports:
 # SIGN-OFF
 # From a clean checkout: the flow to the finished GDS, the hand-off views, the
 # whole sign-off run, the project's own checks and then the hand-off reports,
-# which take the power of each operating mode from the power-ratio check. A
-# failing check does not stop the ones after it, and the target fails if any
+# which take the power of each operating mode from the power-ratio check. The
+# sign-off run works on its own copy of the project, so the project's checks
+# run beside it, on CHECK_CORES threads, and the hand-off reports wait for it.
+# A failing check does not stop the ones after it, and the target fails if any
 # failed.
 SIGNOFF_OUT    = build/signoff/srx_chip
 PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck \
-                 shift-exceptions handoff-reports
+                 shift-exceptions
+CHECK_CORES   ?= 4
 
 .PHONY: signoff
 signoff: handoff-views image-route
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	grep -v '^        ' $(SIGNOFF_OUT).log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check NUM_CORES=$(CHECK_CORES) > build/signoff/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else \
 	    echo "FAIL  $$check, see build/signoff/$$check.log"; status=1; \
 	  fi; \
 	done; \
+	wait $$run || status=1; \
+	grep -v '^        ' $(SIGNOFF_OUT).log; \
+	if $(MAKE) --no-print-directory handoff-reports > build/signoff/handoff-reports.log 2>&1; then \
+	  echo "PASS  handoff-reports"; \
+	else \
+	  echo "FAIL  handoff-reports, see build/signoff/handoff-reports.log"; status=1; \
+	fi; \
 	exit $$status
+
+# RELEASE
+# The sign-off run with the release bars, into a folder of its own, on the
+# same built files as 'make signoff'.
+.PHONY: signoff-release
+signoff-release:
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_CORES) --out build/signoff/release \
+	  > build/signoff/release.log 2>&1; status=$$?; \
+	grep -v '^        ' build/signoff/release.log; exit $$status
 
 # CI
 ci-flow: place_detail check-floorplan check-place timing-place signoff-early

@@ -28,9 +28,14 @@ eco: $(ECO_DB)
 
 # The first round splits long clock nets, which moves clock arrivals on nets
 # whose parasitics that session can only estimate (R17: hold -0.107 ns after
-# it). A second round repairs hold again on the first round's extraction.
+# it). A second round repairs hold again on the first round's extraction, and
+# a third on the second's, since the second round's estimate of its own delay
+# cells' nets was up to 0.058 ns short of the extraction (R21b: hold -0.026 ns
+# left at the fast corner). Every round ends with an incremental route, since
+# a repair that is tried and taken back still removes the wires of the nets
+# that it edited (seen when a round without edits skipped the route: R22).
 $(ECO_DB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
-	rm -f $@ $(@:.odb=_unchecked.odb) $(@:.odb=_round1.odb)
+	rm -f $@ $(@:.odb=_unchecked.odb) $(@:.odb=_round1.odb) $(@:.odb=_round2.odb)
 	SRX_ECO_EXTRACT_DB=$(abspath $<) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/before \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_before
 	SRX_ECO_ROUND=1 SRX_ECO_INPUT=$(abspath $<) SRX_ECO_SPEF_IN=$(abspath $(ECO_SPEF))/before \
@@ -40,9 +45,15 @@ $(ECO_DB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	SRX_ECO_EXTRACT_DB=$(abspath $(@:.odb=_round1.odb)) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/round1 \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_round1
 	SRX_ECO_ROUND=2 SRX_ECO_INPUT=$(abspath $(@:.odb=_round1.odb)) SRX_ECO_SPEF_IN=$(abspath $(ECO_SPEF))/round1 \
-	  SRX_ECO_ODB=$(abspath $(@:.odb=_unchecked.odb)) \
+	  SRX_ECO_ODB=$(abspath $(@:.odb=_round2.odb)) \
 	  $(ORFS) run CORNERS="slow typ fast" TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
 	  RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_round2
+	SRX_ECO_EXTRACT_DB=$(abspath $(@:.odb=_round2.odb)) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/round2 \
+	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_round2
+	SRX_ECO_ROUND=3 SRX_ECO_INPUT=$(abspath $(@:.odb=_round2.odb)) SRX_ECO_SPEF_IN=$(abspath $(ECO_SPEF))/round2 \
+	  SRX_ECO_ODB=$(abspath $(@:.odb=_unchecked.odb)) \
+	  $(ORFS) run CORNERS="slow typ fast" TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
+	  RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_round3
 	SRX_ECO_EXTRACT_DB=$(abspath $(@:.odb=_unchecked.odb)) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/after \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after
 	$(MAKE) --no-print-directory eco-timing ECO_TIMING_DB=$(@:.odb=_unchecked.odb) \

@@ -91,17 +91,25 @@ ci-flow`).
 rebuilds everything from a clean checkout to the GDS with seal ring and fill
 (`make final`, with the hold ECO on the routed database, then `make
 finish`), writes the hand-off views to `build/handoff/` (`make
-handoff-views`), runs the whole `signoff run`, and then the project's own
-checks: the scan shift simulation through every chain (`make
+handoff-views`), and runs the whole `signoff run`. Since sign-off works on its
+own copy of the project, the project's own checks run beside it, on four
+threads (`CHECK_CORES`): the scan shift simulation through every chain (`make
 scan-shift`, with `make scan-faults` planting chain faults that it must
 catch), the power ratios (`make power-ratios`), clock arrival and skew (`make
 clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check and the
-proof of the shift-mode hold exceptions (`make shift-exceptions`), and last
-adds the reports to the hand-off (`make handoff-reports`). It takes
-about four hours on eight threads (R20: 3 h 57 min), the flow about an hour
-with the ECO and the DRC deck's two slowest extra-rule decks, which run on one
-core each, almost three hours.
+proof of the shift-mode hold exceptions (`make shift-exceptions`). Once the
+sign-off run has ended, `make handoff-reports` adds its reports to the
+hand-off. It takes about four hours on eight threads (R20, with the checks
+after the sign-off run: 3 h 57 min), the flow about an hour with the ECO and
+the DRC deck's two slowest extra-rule decks, which run on one core each,
+almost three hours.
+
+    make signoff-release
+
+runs `signoff run signoff/srx_chip.toml --release` on the same built files
+into `build/signoff/release`; it may start once `make signoff` has begun its
+sign-off run.
 
     make handoff
 
