@@ -256,13 +256,19 @@ if { $::env(SRX_ECO_ROUND) == 1 } {
   log_cmd repair_design -cap_margin 10 -slew_margin 10
 }
 
-log_cmd repair_timing -hold -hold_margin $::env(SRX_ECO_HOLD_MARGIN) \
-  -setup_margin $::env(SRX_ECO_SETUP_MARGIN) -verbose
+# The last round leaves repair_timing out. In R24 its third round put one
+# delay cell on another path and then judged the worst path mended by 0.06 ns,
+# which the extraction after it did not show: the path was unchanged.
+if { $::env(SRX_ECO_ROUND) < 3 } {
+  log_cmd repair_timing -hold -hold_margin $::env(SRX_ECO_HOLD_MARGIN) \
+    -setup_margin $::env(SRX_ECO_SETUP_MARGIN) -verbose
+}
 
-# The repair can leave a few endpoints inside the margin (RSZ-0064). Each gets
-# a delay cell in front of its pin. The cell adds about 0.25 ns at the slow
-# corner, so it goes only where setup has 0.4 ns to spare. Pins are collected
-# first, because an insertion invalidates the paths found before it.
+# The repair can leave a few endpoints inside the margin (RSZ-0064), and the
+# last round starts here. Each endpoint gets a delay cell in front of its pin.
+# The cell adds about 0.25 ns at the slow corner, so it goes only where setup
+# has 0.4 ns to spare. Pins are collected first, because an insertion
+# invalidates the paths found before it.
 set delay_cell sg13g2_dlygate4sd1_1
 set setup_room 0.4
 set leftover {}
@@ -288,7 +294,7 @@ foreach pin_name $leftover {
     -buffer_name eco_hold_delay$delay_cells -net_name eco_hold_net$delay_cells
   incr delay_cells
 }
-utl::report "Delay cells in front of $delay_cells of [llength $leftover] endpoints left by repair_timing."
+utl::report "Delay cells in front of $delay_cells of [llength $leftover] endpoints inside the margin."
 report_corners "After the repair, new nets estimated"
 
 # LEGALIZATION
