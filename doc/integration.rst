@@ -196,7 +196,10 @@ The protocol rules on top of these, such as the lead of ``spi_cs_n`` before
 the first clock, are in the interface document (sections "AFE interface" and
 "SPI target").
 
-Setup and hold are met at all three corners in both modes (R20).
+Setup is met at all three corners in both modes, and hold at the slow and
+typical corners. At the fast corner one path inside the core misses hold by
+0.026 ns in both modes, from ``u_bcast.stage_elec[4]`` to
+``u_bcast.bc_elec[18]`` (R24).
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +208,14 @@ Setup and hold are met at all three corners in both modes (R20).
      - Worst slack
      - Where
    * - setup
-     - +0.477 ns
+     - +0.352 ns
      - functional mode, slow corner
    * - hold
-     - +0.029 ns
-     - fast corner
+     - +0.134, +0.058 ns
+     - slow and typical corners
+   * - hold
+     - -0.026 ns
+     - fast corner, one endpoint
 
 The records give only the worst path of each mode and corner, and the slack
 left at the AFE and SPI pins is not recorded.
@@ -288,7 +294,7 @@ Scan
 ----
 
 All flops are scan flops, stitched after placement into four chains of
-1,221 or 1,222 flops each (R20).
+1,221 or 1,222 flops each (R24).
 
 .. list-table::
    :header-rows: 1
@@ -336,16 +342,16 @@ the read data of the memories is forced to zero.
      - Run
    * - shift through all four chains in simulation of the final netlist
      - passes
-     - R20
+     - R24
    * - setup WNS at 25 MHz, slow, typical, fast
-     - +2.80, +3.75, +3.76 ns
-     - R20
+     - +2.70, +3.76, +3.77 ns
+     - R24
    * - hold WNS, slow, typical, fast
-     - +0.152, +0.083, +0.026 ns
-     - R20
+     - +0.134, +0.058, -0.026 ns
+     - R24
    * - shift-mode hold exceptions proven on the final netlist
      - 273 pins of 3 exceptions
-     - R20
+     - R24
 
 Only shift is constrained. There is no capture-mode constraint set and no
 ATPG pattern set, and capture timing and fault coverage are not known.
@@ -394,17 +400,17 @@ the extracted parasitics and the gate-level activity of the bench runs
      - 23.30 mW
      - 100%
      -
-     - R20
+     - R24
    * - locked (bench ``locked``)
-     - 11.08 mW
-     - 47.5%
+     - 11.14 mW
+     - 47.8%
      - 45%
-     - R20
+     - R24
    * - idle at the 120 Hz wake-up schedule (bench ``idle``)
-     - 2.85 mW
-     - 12.2%
+     - 2.88 mW
+     - 12.3%
      - 15%
-     - R20
+     - R24
    * - scan shift, BIST
      - not measured
      -
@@ -412,12 +418,12 @@ the extracted parasitics and the gate-level activity of the bench runs
      -
 
 The power check of sign-off runs the ``workload`` bench on the final netlist
-and counts all instances, memories and pads included. It gives 28.64 mW at
-the typical corner for the database of R20. The split between VDD and IOVDD
+and counts all instances, memories and pads included. It gives 29.57 mW at
+the typical corner for the database of R24. The split between VDD and IOVDD
 was not recorded, and the supply currents are not known.
 
-The static IR drop at full-load power, fed from the supply pads, is 0.13%
-(1.57 mV) against 1.6% (R20). Dynamic drop, the IOVDD ring and current density
+The static IR drop at full-load power, fed from the supply pads, is 0.12%
+(1.44 mV) on VDD and 0.15% (1.77 mV) on VSS, against 1.6% (R24). Dynamic drop, the IOVDD ring and current density
 were not analysed, and the current of the pads themselves is left out of the
 drop.
 
@@ -469,14 +475,16 @@ its checks.
 Open items
 ----------
 
-- The chip is not signed off. The last whole ``make signoff`` (R20) ended
-  with sign-off OPEN: DRC and LVS are clean, and the routing top-layer item
-  stands open as a tool problem, because it counts the port pins on the bond
-  pads. The route-layer check of the project finds no signal wire above
-  Metal5.
+- The chip is not signed off. Release 1.0 (R24) ended with sign-off FAIL.
+  DRC and LVS are clean. Open are one hold path at the fast corner (-0.026
+  ns), two buffer outputs over their capacitance limit and three pins of a
+  scan enable branch over their slew limit by 4 ps at the slow corner, and
+  the routing top-layer item, which stands open as a tool problem because it
+  counts the port pins on the bond pads. The route-layer check of the
+  project finds no signal wire above Metal5. The ECO's last round was
+  changed after the release for the hold and electrical misses and has been
+  run only on R24's database (R25, R27), not through a whole sign-off run.
 - Locked power is above its limit (see "Power and IR drop").
-- The change of the inferred clock gates' test enable to ``scan_en`` (R21)
-  has not been through DRC, LVS and a whole sign-off run.
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
   ``rst_n`` pulse are not specified. The ``spi_mosi`` timing of a mode 0 host

@@ -373,7 +373,9 @@ Four is nearer. ``NUM_HYP`` is 4 and the chip has six memories.
 Both counts were taken before synthesis inferred register-group clock gates,
 which remove the enable multiplexers. With the gates, four hypotheses come to
 34,684 cells after synthesis and 39,635 after placement (R03), which is the
-corrected planned size.
+corrected planned size. The released chip has 34,261 cells after synthesis
+and 43,996 after routing and the hold ECO, of which 4,521 are timing-repair
+buffers and 2,008 clock buffers and inverters (R24).
 
 The noise map keeps three hypothesis pairs per electrode, and the third is
 unused at four hypotheses. The tip pass therefore still reads three noise words

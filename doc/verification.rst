@@ -448,9 +448,10 @@ each of March elements 1 to 4 took 512 cycles instead of 1,024, and the
 netlist read even and wrote odd addresses. The RTL passed, because it does not
 model the inferred gates, and the RTL and the netlist agreed cycle for cycle
 up to the first held address. Since ac80f23 the inferred gates take their test
-enable from ``scan_en``. On R21's netlist the ``bist`` run passes at gate level
-with the exact length, and so do the other eleven runs, the scan shift through
-the four chains and the equivalence check.
+enable from ``scan_en``. On the netlists of R21 and of the release run (R24) the
+``bist`` run passes at gate level with the exact length, and so do the other
+eleven runs, the scan shift through the four chains and the equivalence
+check.
 
 The memories' datasheet forbids an access in the cycle before and the cycle
 after BIST_EN changes. A BIST run started in mid-window can break that rule,

@@ -31,9 +31,10 @@ eco: $(ECO_DB)
 # it). A second round repairs hold again on the first round's extraction, and
 # a third on the second's, since the second round's estimate of its own delay
 # cells' nets was up to 0.058 ns short of the extraction (R21b: hold -0.026 ns
-# left at the fast corner). The third round only puts delay cells in front of
-# the endpoints left inside the margin, because repair_timing there judged that
-# miss mended without touching its path (R24, R25). Every round ends with an
+# left at the fast corner). The third round resizes the buffers of heavy nets
+# in place and puts delay cells in front of the endpoints left inside the
+# margin, without repair_timing, which there judged that miss mended without
+# touching its path (R24, R25, R27). Every round ends with an
 # incremental route, since a repair that is tried and taken back still removes
 # the wires of the nets that it edited (seen when a round without edits
 # skipped the route: R22).

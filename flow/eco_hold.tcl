@@ -248,6 +248,49 @@ foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
 }
 utl::report "Buffers on heavy data nets: $data_buffers"
 
+# HEAVY BUFFER NETS
+# The first round's repair_design places buffers from estimates, and three of
+# its sg13g2_buf_1 later drove 315 to 401 fF of routed wire against 300 fF
+# (R24), one of them the scan enable of the hypothesis clock gates. The last
+# round resizes every buffer over the bar to sg13g2_buf_4 in place, so that
+# the net keeps its extraction and the hold check below still reads true
+# delays. A new buffer on such a net instead sped its far loads past hold
+# (R26: -0.064 ns at fast).
+set resized_buffers 0
+foreach net [expr { $::env(SRX_ECO_ROUND) == 3 ? [$block getNets] : {} }] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if { ![regexp {^sg13g2_buf_[12]$} $master] } {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name [get_nets -of_objects [iterm_pin $driver]]]
+  set listing [sta::redirect_string_end]
+  if { ![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $listing all low dash high] } {
+    utl::error FLW 975 "No capacitance for net [$net getName] in:\n$listing"
+  }
+  set cap [expr { $high eq "" ? $low : $high }]
+  if { $cap <= $data_cap_share * [dict get $cap_limits $master] } {
+    continue
+  }
+  replace_cell [[iterm_pin $driver] instance] [lindex [get_lib_cells */sg13g2_buf_4] 0]
+  utl::report [format "Buffer %s (%s) on net %s: %.0f fF, now sg13g2_buf_4" \
+    [[$driver getInst] getName] $master [$net getName] [expr { $cap * 1000 }]]
+  incr resized_buffers
+}
+utl::report "Buffers resized on heavy nets: $resized_buffers"
+
 # DATA NETS
 # Only the first round repairs slew and capacitance. In the second, on nets
 # that it can only estimate, repair_design put a sg13g2_buf_1 on a scan enable

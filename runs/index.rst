@@ -257,16 +257,82 @@ Runs
      - not counted
      - not counted
      - inferred gates on scan_en
+   * - R22
+     - 2b9bfae with ECO scripts that were not committed
+     - hold ECO alone on R21's routed database: third round, clock buffers sized by load count
+     - +0.218 (func, slow)
+     - 0
+     - -0.258 (func, slow)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - third ECO round
+   * - R23
+     - 1b08d4a
+     - hold ECO alone on R21's routed database, cut off during the extraction after round 3
+     - not timed
+     - not timed
+     - +0.034 (fast, round 3's own estimate)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - third ECO round
+   * - R24
+     - 5b830fa
+     - release: make signoff and signoff run --release from a clean clone
+     - +0.352 (func, slow)
+     - 0
+     - -0.026 (func and shift, fast)
+     - 0
+     - 0 (591 rules and density, release run); LVS clean
+     - 0.686
+     - 43,996
+     - release 1.0
+   * - R25
+     - 5b830fa with the third round of the next commit
+     - hold ECO round 3 alone on R24's database after round 2
+     - +0.352 (func, slow)
+     - 0
+     - +0.034 (func and shift, fast)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - last ECO round of delay cells
+   * - R26
+     - 3b0d02c with a heavy-net step in round 3 that was not kept
+     - hold ECO round 3 alone on R24's database after round 2
+     - +0.341 (func, slow)
+     - 0
+     - -0.064 (func and shift, fast)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - heavy buffer nets
+   * - R27
+     - 3b0d02c with the round 3 of the next commit
+     - hold ECO round 3 alone on R24's database after round 2
+     - +0.352 (func, slow)
+     - 0
+     - +0.034 (func and shift, fast)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - heavy buffer nets
 
-Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21
-(extracted parasitics, one corner a session), the hold ECO's own timing check
-(the same extraction and sessions) for R15, and the flow's own for R05, R09,
-R11 and R14. Each record is ``rNN_*.rst`` in this
-folder.
+Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21 and
+R24 (extracted parasitics, one corner a session), the hold ECO's own timing
+check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
+and the flow's own for R05, R09, R11 and R14. Each record is ``rNN_*.rst`` in
+this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R20's database, with the design, bench, size, placement, slack, power, routing
-and constraint groups. R18 failed that check because the file, then written
-from R13's database, lacked eight figures that the sign-off command now
-records.
+R24's database, with the design, bench, size, placement, slack, power,
+routing and constraint groups, before R24's sign-off runs. R18 failed that
+check because the file, then written from R13's database, lacked eight
+figures that the sign-off command now records.

@@ -18,58 +18,63 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The last whole `make signoff` from a clean
-checkout ran at 35f3d5a (R20, 3 h 57 min) on the corner floorplan, with the
-load enables and receiver clock gate of R15 and a two-round hold ECO that also
-repairs clock slew and heavy nets from the extraction. Sign-off gave SIGNOFF
-OPEN with 28 groups passed, and DRC over the whole deck and LVS are clean on
-the finished GDS. Open, each with its cause in `signoff/pending`: the locked
-power ratio (47.5% against 45%) and the routing top-layer item under a `tool:`
-row, because the check counts the port pins on the bond pads
-(`scripts/check_route_layers.py` shows that no signal wire leaves Metal1 to
-Metal5).
+Release 1.0 is commit 5b830fa. It was built from a clean checkout with one
+`make signoff` and judged again with `signoff run signoff/srx_chip.toml
+--release` on the same built files (R24, `runs/r24_release.rst`). The
+design is **not signed off**: both runs gave SIGNOFF FAIL. DRC and LVS are
+clean on the finished GDS with seal ring and fill, and 27 of the 30 groups
+that apply pass. What is open:
 
-Two changes came after R20 and have not been through a whole `make signoff`.
-The bench of a989eda checks the BIST run length exactly, which showed that in
-test mode the final netlist ran a shorter, broken March sequence, because the
-inferred clock gates were opened by `test_mode`. Since ac80f23 they take their
-test enable from `scan_en`, and R21 (flow and the main sign-off groups, no DRC
-or LVS) passes every bench run at gate level. Its hold ECO showed a weakness
-of the second round, which works on estimates for the nets it adds: with
-`repair_design` in it, one of its buffers reached 327 fF, and without it
-(committed), one broadcast path missed hold by 0.026 ns at the fast corner
-(R21, ECO only). Both are recorded in `runs/r21_scan_enable_gates.rst`.
+- Electrical, new in R24 and not listed when the run began: three
+  `sg13g2_buf_1` that the hold ECO's first round placed drive 315 to 401 fF
+  of routed wire against 300 fF, and one of them, on `scan_en`, gives 2.511
+  ns of slew against 2.507 ns at the SCE pins of two clock gates.
+- Hold at the fast corner: -0.026 ns on one path of the broadcast stage, in
+  both modes.
+- The locked power ratio, 47.8% against 45%, after the attempts listed in
+  `signoff/pending`.
+- The routing top-layer item, under a `tool:` row, because the check counts
+  the port pins on the bond pads. `scripts/check_route_layers.py` finds no
+  signal wire off Metal1 to Metal5.
+
+Each has its figure and cause in `signoff/pending`. After the release, the
+ECO's last round was changed for the first two (R25 and R27, ECO only on
+R24's database after its second round, see `runs/`). A whole `make signoff`
+has not yet run it.
+
+The figures below are R24's unless the Run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R20 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.561 ns (R13: +0.050 ns) | R20 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.73, +3.16; +2.80, +3.75, +3.76 ns | R20 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.152, +0.083, +0.026 ns, both modes, after the hold ECO (R13: -0.027 ns at fast) | R20 |
-| Port skew at the port registers, both modes | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.32 and 0.84 ns (R13: 0.58 and 1.25 ns) | R20 |
-| Clock slew at typical | 150 ps | 75.8 ps (R17: 213 ps on 3 pins) | R20 |
-| Capacitance and slew against the cells' limits | none over | none over (R17: one flop output at 322.8 fF) | R20 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R20 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R20 |
-| Core utilization | 52% | 53.4% after placement | R20 |
-| Largest square of the core with no logic cell | at most 300 um (floorplan target) | 220 um (R13: 430 um) | R16 |
-| Flops behind clock gates | at least 85% | 97.5% (R13: 94.1%) | R20 |
-| Cells | about 32,000 planned | 34,261 after synthesis, 43,943 routed | R20 |
-| Idle standard-cell power against full load | at most 15% | 12.2% (2.85 of 23.30 mW); R13 17.9% | R20 |
-| Locked standard-cell power against full load | at most 45% | 47.5% (11.08 of 23.30 mW); R17 47.1%, R13 55.8% | R20 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.13% (1.57 mV) | R20 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.26 to 4.98 ns for the middle 98% | R20 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R20 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items; with the exact BIST length of a989eda, passes on R21 | R20, R21 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R20 |
-| Detailed route | no violation | 0 violations, no antenna violation | R20 |
-| LVS | clean | clean | R20 |
-| DRC with density, on the finished GDS | clean | clean over the whole deck, 863 rules and density (R19 on R17's design too) | R20 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | bench of a989eda |
-| Line and branch coverage | 90% | 99.8% and 99.6% | bench of a989eda |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R24 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.352 ns (R20: +0.561 ns) | R24 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.68, +3.11; +2.70, +3.76, +3.77 ns | R24 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.134, +0.058 ns; **-0.026 ns** at fast on one endpoint | R24 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.34 and 0.75 ns | R24 |
+| Clock slew at typical | 150 ps | 93.8 ps | R24 |
+| Capacitance and slew against the cells' limits | none over | **2 outputs over 300 fF** (380.7 fF worst), **3 pins over their slew limit** by 4 ps, slow corner | R24 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R24 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R24 |
+| Core utilization | 52% | 53.4% after placement | R24 |
+| Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
+| Flops behind clock gates | at least 85% | 97.5% | R24 |
+| Cells | about 32,000 planned | 34,261 after synthesis, 43,996 routed | R24 |
+| Idle standard-cell power against full load | at most 15% | 12.3% (2.88 of 23.30 mW) | R24 |
+| Locked standard-cell power against full load | at most 45% | **47.8%** (11.14 of 23.30 mW) | R24 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.15% on VDD (1.77 mV), 0.12% on VSS | R24 |
+| Clock arrival of clk_core registers, slow corner | no bar | 3.35 to 5.00 ns for the middle 98% | R24 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R24 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R24 |
+| Equivalence of the final netlist with the synthesised one | every register and output | 4,887 registers, 9 outputs, 1,622 macro inputs | R24 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R24 |
+| Detailed route | no violation | 0 violations, no antenna violation | R24 |
+| LVS | clean | clean, 361,590 instances and 44,069 nets | R24 |
+| DRC with density, on the finished GDS | clean | clean over 591 rules and density (release run) | R24 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | R24 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | R24 |
 
 The run table and the records are in `runs/`, the per-unit power table of
-R20 in `runs/power_breakdown.rst`.
+R20 in `runs/power_breakdown.rst` (not repeated for R24).
 
 ## Building and testing
 
@@ -100,16 +105,17 @@ clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check and the
 proof of the shift-mode hold exceptions (`make shift-exceptions`). Once the
 sign-off run has ended, `make handoff-reports` adds its reports to the
-hand-off. It takes about four hours on eight threads (R20, with the checks
-after the sign-off run: 3 h 57 min), the flow about an hour with the ECO and
-the DRC deck's two slowest extra-rule decks, which run on one core each,
-almost three hours.
+hand-off. The flow takes almost three hours on eight threads (R24: 2 h 47
+min, of which the three ECO rounds take 90 min, mostly in whole detailed-route
+passes), and the sign-off run about as long again, because the DRC deck's two
+slowest extra-rule decks run on one core each (R24: more than 2 h 55 min).
 
     make signoff-release
 
 runs `signoff run signoff/srx_chip.toml --release` on the same built files
 into `build/signoff/release`; it may start once `make signoff` has begun its
-sign-off run.
+sign-off run. It fails while any row of `signoff/pending` stands, and it runs
+DRC without the kit's extra rules (R24: 88 min).
 
     make handoff
 
