@@ -74,9 +74,10 @@ Sign-off
 Under the release bars an open row fails, so the hold and top-layer items
 count as failures there, and its DRC ran 591 rules and density without the
 kit's extra rules (its note: "this is a release of over 10,000 cells").
-The ``make signoff`` run gave the same verdict and the same failed items in
-every group that had ended when this record was written. Its DRC, the whole
-deck with the kit's extra rules, was still running then.
+The ``make signoff`` run failed the same items in every group that had ended
+when this record was written, electrical as a failure and slack and routing
+as open. Its DRC, the whole deck with the kit's extra rules, was still
+running then, so its last line was not yet printed.
 
 The electrical misses are new, and no row stood for them, which made the
 verdict FAIL rather than OPEN::
