@@ -21,14 +21,16 @@ for board and test engineers in `doc/integration.rst`.
 Release 1.0 is commit 5b830fa. It was built from a clean checkout with one
 `make signoff` and judged again with `signoff run signoff/srx_chip.toml
 --release` on the same built files (R24, `runs/r24_release.rst`). The
-design is **not signed off**: both runs gave SIGNOFF FAIL. DRC and LVS are
-clean on the finished GDS with seal ring and fill, and 27 of the 30 groups
-that apply pass. What is open:
+design is **not signed off**: the release run gave SIGNOFF FAIL, and the
+`make signoff` run failed the same items. DRC and LVS are clean on the
+finished GDS with seal ring and fill, and 27 of the 30 groups that apply
+pass. What is open:
 
-- Electrical, new in R24 and not listed when the run began: three
-  `sg13g2_buf_1` that the hold ECO's first round placed drive 315 to 401 fF
-  of routed wire against 300 fF, and one of them, on `scan_en`, gives 2.511
-  ns of slew against 2.507 ns at the SCE pins of two clock gates.
+- Electrical, new in R24 and not listed when the run began: two
+  `sg13g2_buf_1` that the hold ECO's first round placed drive 315 and 381 fF
+  against 300 fF, and a third, on a `scan_en` branch, gives 2.511 ns of slew
+  against 2.507 ns at three pins, among them the SCE pin of a hypothesis
+  clock gate.
 - Hold at the fast corner: -0.026 ns on one path of the broadcast stage, in
   both modes.
 - The locked power ratio, 47.8% against 45%, after the attempts listed in
