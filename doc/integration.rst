@@ -476,7 +476,8 @@ Open items
 ----------
 
 - The chip is not signed off. Release 1.0 (R24) ended with sign-off FAIL.
-  DRC and LVS are clean. Open are one hold path at the fast corner (-0.026
+  LVS and DRC over 591 rules and density are clean. The kit's extra DRC
+  rules were not run to the end on R24. Open are one hold path at the fast corner (-0.026
   ns), two buffer outputs over their capacitance limit and three pins of a
   scan enable branch over their slew limit by 4 ps at the slow corner, and
   the routing top-layer item, which stands open as a tool problem because it

@@ -77,7 +77,11 @@ kit's extra rules (its note: "this is a release of over 10,000 cells").
 The ``make signoff`` run failed the same items in every group that had ended
 when this record was written, electrical as a failure and slack and routing
 as open. Its DRC, the whole deck with the kit's extra rules, was still
-running then, so its last line was not yet printed.
+running when this record was written at 19:53, 4 h 20 min after the run
+began: one extra-rule deck had run for almost four hours on one core, about
+an hour longer than in R20, while the release run and three ECO-only runs
+shared the machine. Its last line was not printed before the session ended,
+so the whole deck with the extra rules is unchecked on R24's GDS.
 
 The electrical misses are new, and no row stood for them, which made the
 verdict FAIL rather than OPEN::

@@ -22,9 +22,11 @@ Release 1.0 is commit 5b830fa. It was built from a clean checkout with one
 `make signoff` and judged again with `signoff run signoff/srx_chip.toml
 --release` on the same built files (R24, `runs/r24_release.rst`). The
 design is **not signed off**: the release run gave SIGNOFF FAIL, and the
-`make signoff` run failed the same items. DRC and LVS are clean on the
-finished GDS with seal ring and fill, and 27 of the 30 groups that apply
-pass. What is open:
+`make signoff` run failed the same items. LVS and DRC over 591 rules and
+density are clean on the finished GDS with seal ring and fill, and 27 of the
+30 groups that apply pass in the release run. The whole DRC deck with the
+kit's extra rules, which only `make signoff` runs, had not ended when this was
+written, so it is unchecked on R24. What is open:
 
 - Electrical, new in R24 and not listed when the run began: two
   `sg13g2_buf_1` that the hold ECO's first round placed drive 315 and 381 fF
@@ -110,7 +112,7 @@ sign-off run has ended, `make handoff-reports` adds its reports to the
 hand-off. The flow takes almost three hours on eight threads (R24: 2 h 47
 min, of which the three ECO rounds take 90 min, mostly in whole detailed-route
 passes), and the sign-off run about as long again, because the DRC deck's two
-slowest extra-rule decks run on one core each (R24: more than 2 h 55 min).
+slowest extra-rule decks run on one core each (R24: still running after 4 h 20 min, with other runs beside it).
 
     make signoff-release
 
