@@ -185,7 +185,7 @@ handoff-reports:
 # A failing check does not stop the ones after it, and the target fails if any
 # failed.
 SIGNOFF_OUT    = build/signoff/srx_chip
-PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck \
+PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop \
                  shift-exceptions
 CHECK_CORES   ?= 4
 

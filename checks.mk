@@ -1,10 +1,15 @@
 # PROJECT CHECKS
-.PHONY: xcheck gated-share power-ratios clock-tree utilization shift-exceptions
+.PHONY: xcheck clock-stop gated-share power-ratios clock-tree utilization shift-exceptions
 
 CHECKS_OUT ?= build/checks
 
 xcheck:
 	python3 scripts/xcheck.py --out build/checks/xcheck
+
+# The datapath clock stops while the receiver is idle, on the RTL bench, and a
+# root gate enable held at 1 is seen.
+clock-stop:
+	python3 scripts/clock_stop.py --out build/checks/clock_stop --threads 4
 
 # The synth step brings the netlist up to date first and is a no-op when its inputs are unchanged.
 gated-share: synth

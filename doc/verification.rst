@@ -220,6 +220,9 @@ on a bad input.
    * - ``make power-ratios``
      - gate-level activity of the ``workload``, ``locked`` and ``idle`` runs on the final netlist, standard-cell power in OpenROAD with the extracted parasitics, idle over the schedule of the plan
      - swapped runs, bars below the figures, stopped windows that meet a register access
+   * - ``make clock-stop``
+     - runs ``idle`` on the RTL bench in Verilator and counts rising edges of the root-gated datapath clock in the second search scan (must be some) and in the stop after it (must be none); also in ``make ci``
+     - its own second run, with the root gate's enable held at 1 from reset, which gives 960 edges in the stop; the check fails when that run gives none
    * - ``make clock-tree``
      - clock arrival at registers and memory clock pins, one corner a session, with the spread of the middle 98% of registers and the earliest and latest registers of clk_core
      - a missing database, an SDC without clk_half
@@ -349,7 +352,7 @@ port's BIST pipe and the sample capture enable), and three survivors are left.
    * - ``slot_loop``: constant inverted in the negate select of the Q sums
      - survives, equivalent (proof below)
    * - ``srx_core``: root clock-gate enable stuck at 1
-     - survives, changes power only (argument below)
+     - survives in sign-off's mutant check, changes power only (argument below); caught by the project's clock-stop check
    * - ``corr_lane``: ``acc_wr_en`` without reset
      - survives, shows only in words that the documents leave undefined (argument below)
    * - ``mbist``: ``busy`` stuck at 1 in the drain counter
@@ -389,12 +392,20 @@ BIST and a noise map that is not yet initialised. Every register behind the
 gate either has a load enable of its own or takes a value that changes only
 while one of those terms is set (the broadcast's valid and bank, the
 detector's ring flag), so a gate held open makes those registers load the
-values they already hold, and only power changes. The bench cannot show it,
-because the datapath clock is not at a port and sign-off's bench check does
-not let the bench reach inside the design, so no assertion on that clock was
-added. Note also that the gate is open by design while RUN is low and the AFE
-runs, because the receiver's words keep it active. The power-ratio check on the
-routed chip would see the idle power rise, but it was not run for this note.
+values they already hold, and only power changes. Sign-off's bench check
+cannot show it, because the datapath clock is not at a port and that check
+does not let the bench reach inside the design. The project's clock-stop
+check (``make clock-stop``, ``scripts/clock_stop.py``, also in ``make ci``)
+does: it wraps the RTL bench, runs the ``idle`` case and counts the rising
+edges of ``u_core.clk_dp`` in two windows, the second search scan and the
+stop after it, from 32 cycles after the tenth host read for 960 cycles (the
+window in which the power-ratio check measures stopped power, where no pin
+moves). The scan must have edges and the stop none. A second run holds
+``root_en`` at 1 from reset, which is this mutant, and must give edges in the
+stop. On the RTL, unchanged since R16, the scan window had 9,082 edges and the stop
+none; with the enable held at 1 the stop had 960, one each cycle. The check
+does not cover RUN low: the gate is open by design while RUN is low and the
+AFE runs, because the receiver's words keep it active.
 
 ``acc_wr_en`` without reset keeps its value through a reset. The lane clocks
 stop with the reset, so a reset that meets a write in flight leaves the enable

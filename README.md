@@ -89,7 +89,8 @@ The test command, which CI runs, is
 It runs the model's tests, checks that the committed vectors are what the
 generator writes, runs `signoff run signoff/srx_chip.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check (`make
-xcheck`), the clock-gated flop share (`make gated-share`), and the flow through
+xcheck`), the check that the datapath clock stops while the receiver is idle
+(`make clock-stop`), the clock-gated flop share (`make gated-share`), and the flow through
 detailed placement with the floorplan and scan-chain check, the layout and
 constraint checks on the placed database (`make check-place`), the placed
 timing report (`make timing-place`) and `signoff run --early` (`make
@@ -106,8 +107,8 @@ threads (`CHECK_CORES`): the scan shift simulation through every chain (`make
 scan-shift`, with `make scan-faults` planting chain faults that it must
 catch), the power ratios (`make power-ratios`), clock arrival and skew (`make
 clock-tree`), utilization (`make utilization`), the routing layers (`make
-route-layers`), the clock-gated share, the four-state reset check and the
-proof of the shift-mode hold exceptions (`make shift-exceptions`). Once the
+route-layers`), the clock-gated share, the four-state reset check, the
+datapath clock stop and the proof of the shift-mode hold exceptions (`make shift-exceptions`). Once the
 sign-off run has ended, `make handoff-reports` adds its reports to the
 hand-off. The flow takes almost three hours on eight threads (R24: 2 h 47
 min, of which the three ECO rounds take 90 min, mostly in whole detailed-route
