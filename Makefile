@@ -46,7 +46,8 @@ tapcell_inputs   = flow/tapcell.tcl
 pdn_inputs       = flow/pdn.tcl
 place_inputs     = flow/place.mk flow/place.tcl flow/read_capture.tcl flow/scan_stitch.tcl
 detail_inputs    = flow/detail_place.tcl flow/detail_place_check.tcl
-cts_inputs       = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
+cts_inputs       = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_size.tcl flow/clock_balance.tcl
+cts_values       = $(SRX_CLOCK_SIZING)
 grt_inputs       = flow/route.mk flow/global_route.tcl
 
 $(STAMPS)/%.sha: FORCE

@@ -452,10 +452,13 @@ Clock balance
 The tree builder balances each gated net by itself and takes the clock pin of
 a gate for a sink. The always-on registers and the group gates on clk_core
 therefore come out about 2 ns ahead of the registers behind the root and
-hypothesis gates. We correct this after the tree is built:
+hypothesis gates. The builder also makes almost every buffer a
+``sg13g2_buf_8``. We correct both after the tree is built:
 
-- The inner buffers of each branch that reaches only registers are made
-  smaller.
+- Every tree buffer gets the smallest of ``sg13g2_buf_2``, ``_4`` and ``_8``
+  that keeps the slew on its net within 0.13 ns at the slow corner on
+  placement parasitics (R29: 1,011, 479 and 59 of 1,549, and 11% less
+  standard-cell power at full load).
 - Each early branch gets a chain of delay cells at its entry, which brings its
   mean arrival to the median of all clk_core registers.
 - The clk_half registers are raised to the same median behind the clock mux.

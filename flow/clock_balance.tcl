@@ -202,14 +202,18 @@ proc balance_downsize { net arrivals } {
   return $buffers
 }
 
-set arrivals [balance_arrivals $::balance_clock]
-set smaller [[ord::get_db] findMaster sg13g2_buf_4]
-set downsized [balance_downsize [$balance_root getNet] $arrivals]
-foreach inst $downsized {
-  $inst swapMaster $smaller
+# With every tree buffer sized to its load (flow/clock_size.tcl), this step
+# is left out.
+if { !$::env(SRX_CLOCK_SIZING) } {
+  set arrivals [balance_arrivals $::balance_clock]
+  set smaller [[ord::get_db] findMaster sg13g2_buf_4]
+  set downsized [balance_downsize [$balance_root getNet] $arrivals]
+  foreach inst $downsized {
+    $inst swapMaster $smaller
+  }
+  utl::report "Clock balance: [llength $downsized] buffers on early branches swapped to sg13g2_buf_4"
+  estimate_parasitics -placement
 }
-utl::report "Clock balance: [llength $downsized] buffers on early branches swapped to sg13g2_buf_4"
-estimate_parasitics -placement
 
 set arrivals [balance_arrivals $::balance_clock]
 set values [lsort -real [dict values $arrivals]]

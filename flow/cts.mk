@@ -14,6 +14,9 @@ export CTS_BUF_DISTANCE     = 100
 # of the power left in idle. A leaf drives at most 8 flops.
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
+# Each tree buffer sized to its load after the tree (flow/clock_size.tcl): 0 or 1.
+export SRX_CLOCK_SIZING ?= 1
+
 export PRE_CTS_TCL  = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 
