@@ -196,10 +196,8 @@ The protocol rules on top of these, such as the lead of ``spi_cs_n`` before
 the first clock, are in the interface document (sections "AFE interface" and
 "SPI target").
 
-Setup is met at all three corners in both modes, and hold at the slow and
-typical corners. At the fast corner one path inside the core misses hold by
-0.026 ns in both modes, from ``u_bcast.stage_elec[4]`` to
-``u_bcast.bc_elec[18]`` (R24).
+Setup and hold are met at all three corners in both modes (R28: setup
++0.352 ns at slow in func, hold +0.034 ns at fast).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +292,7 @@ Scan
 ----
 
 All flops are scan flops, stitched after placement into four chains of
-1,221 or 1,222 flops each (R24).
+1,221 or 1,222 flops each (R28).
 
 .. list-table::
    :header-rows: 1
@@ -342,16 +340,16 @@ the read data of the memories is forced to zero.
      - Run
    * - shift through all four chains in simulation of the final netlist
      - passes
-     - R24
+     - R28
    * - setup WNS at 25 MHz, slow, typical, fast
      - +2.70, +3.76, +3.77 ns
-     - R24
+     - R28
    * - hold WNS, slow, typical, fast
-     - +0.134, +0.058, -0.026 ns
-     - R24
+     - +0.134, +0.058, +0.034 ns
+     - R28
    * - shift-mode hold exceptions proven on the final netlist
      - 273 pins of 3 exceptions
-     - R24
+     - R28
 
 Only shift is constrained. There is no capture-mode constraint set and no
 ATPG pattern set, and capture timing and fault coverage are not known.
@@ -400,17 +398,17 @@ the extracted parasitics and the gate-level activity of the bench runs
      - 23.30 mW
      - 100%
      -
-     - R24
+     - R28
    * - locked (bench ``locked``)
-     - 11.14 mW
+     - 11.13 mW
      - 47.8%
      - 45%
-     - R24
+     - R28
    * - idle at the 120 Hz wake-up schedule (bench ``idle``)
      - 2.88 mW
      - 12.3%
      - 15%
-     - R24
+     - R28
    * - scan shift, BIST
      - not measured
      -
@@ -419,11 +417,11 @@ the extracted parasitics and the gate-level activity of the bench runs
 
 The power check of sign-off runs the ``workload`` bench on the final netlist
 and counts all instances, memories and pads included. It gives 29.57 mW at
-the typical corner for the database of R24. The split between VDD and IOVDD
+the typical corner for the database of R28. The split between VDD and IOVDD
 was not recorded, and the supply currents are not known.
 
-The static IR drop at full-load power, fed from the supply pads, is 0.12%
-(1.44 mV) on VDD and 0.15% (1.77 mV) on VSS, against 1.6% (R24). Dynamic drop, the IOVDD ring and current density
+The static IR drop at full-load power, fed from the supply pads, is 0.15%
+(1.77 mV) on VDD and 0.12% (1.44 mV) on VSS, against 1.6% (R28). Dynamic drop, the IOVDD ring and current density
 were not analysed, and the current of the pads themselves is left out of the
 drop.
 
@@ -475,16 +473,16 @@ its checks.
 Open items
 ----------
 
-- The chip is not signed off. Release 1.0 (R24) ended with sign-off FAIL.
-  LVS and DRC over 591 rules and density are clean. The kit's extra DRC
-  rules were not run to the end on R24. Open are one hold path at the fast corner (-0.026
-  ns), two buffer outputs over their capacitance limit and three pins of a
-  scan enable branch over their slew limit by 4 ps at the slow corner, and
-  the routing top-layer item, which stands open as a tool problem because it
-  counts the port pins on the bond pads. The route-layer check of the
-  project finds no signal wire above Metal5. The ECO's last round was
-  changed after the release for the hold and electrical misses and has been
-  run only on R24's database (R25, R27), not through a whole sign-off run.
+- The chip is not signed off. The last whole run, R28, ended with sign-off
+  OPEN: LVS and DRC over the kit's main rules and density are clean, timing is
+  met at every corner in both modes, and the one open item is the routing
+  top-layer check, which stands open as a tool problem because it counts the
+  port pins on the bond pads; the route-layer check of the project finds no
+  signal wire above Metal5. The kit's extra DRC rules were not run. Release
+  1.0 (R24) ended with sign-off FAIL on a hold path and three electrical
+  limits, which R28 closes. Since R28 the flow sizes the clock buffers to
+  their loads (R29, 11% less standard-cell power), which has not been
+  through a whole sign-off run.
 - Locked power is above its limit (see "Power and IR drop").
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least

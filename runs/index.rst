@@ -323,16 +323,39 @@ Runs
      - not counted
      - not counted
      - heavy buffer nets
+   * - R28
+     - d7b7310 (sign-off at c40d4d6)
+     - make signoff from a clean clone, the ECO's new last round
+     - +0.352 (func, slow)
+     - 0
+     - +0.034 (func and shift, fast)
+     - 0
+     - 0 (main rules and density); LVS clean
+     - 0.686
+     - 44,000
+     - make signoff with the ECO's new last round
+   * - R29
+     - d7b7310 with the clock sizing of 54272ba
+     - probe from R28's placement to the routed database; sign-off's clocks, electrical and slack only
+     - +0.312 (func, slow)
+     - 0
+     - +0.035 (func and shift, fast)
+     - 0
+     - not run
+     - 0.668
+     - 44,053
+     - clock sizing
 
-Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21 and
-R24 (extracted parasitics, one corner a session), the hold ECO's own timing
+Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
+R24, R28 and R29 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
-and the flow's own for R05, R09, R11 and R14. Each record is ``rNN_*.rst`` in
+and the flow's own for R05, R09, R11 and R14, and for R29's area and cells.
+Each record is ``rNN_*.rst`` in
 this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R24's database, with the design, bench, size, placement, slack, power,
-routing and constraint groups, before R24's sign-off runs. R18 failed that
+R28's database, with the design, bench, size, placement, slack, power,
+routing and constraint groups, before R28's sign-off run. R18 failed that
 check because the file, then written from R13's database, lacked eight
 figures that the sign-off command now records.

@@ -18,67 +18,67 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is commit 5b830fa. It was built from a clean checkout with one
-`make signoff` and judged again with `signoff run signoff/srx_chip.toml
---release` on the same built files (R24, `runs/r24_release.rst`). The
-design is **not signed off**: the release run gave SIGNOFF FAIL, and the
-`make signoff` run failed the same items. LVS and DRC over 591 rules and
-density are clean on the finished GDS with seal ring and fill, and 27 of the
-30 groups that apply pass in the release run. The whole DRC deck with the
-kit's extra rules, which only `make signoff` runs, had not ended when this was
-written, so it is unchecked on R24. What is open:
+The design is **not signed off**. The last whole run, R28
+(`runs/r28_make_signoff.rst`), built the chip from a clean checkout of
+d7b7310 with `make signoff`, and sign-off judged it at c40d4d6, which only
+adds the record of its figures and drops two pending rows: **SIGNOFF
+OPEN**, 29 checks passed, with DRC (the kit's main rules and density) and LVS
+clean on the finished GDS with seal ring and fill, timing met at every corner
+in both modes and no electrical miss. The hand-off in `build/handoff/` is
+complete for R28. What is open:
 
-- Electrical, new in R24 and not listed when the run began: two
-  `sg13g2_buf_1` that the hold ECO's first round placed drive 315 and 381 fF
-  against 300 fF, and a third, on a `scan_en` branch, gives 2.511 ns of slew
-  against 2.507 ns at three pins, among them the SCE pin of a hypothesis
-  clock gate.
-- Hold at the fast corner: -0.026 ns on one path of the broadcast stage, in
-  both modes.
-- The locked power ratio, 47.8% against 45%, after the attempts listed in
-  `signoff/pending`.
 - The routing top-layer item, under a `tool:` row, because the check counts
   the port pins on the bond pads. `scripts/check_route_layers.py` finds no
   signal wire off Metal1 to Metal5.
+- The locked power ratio, 47.8% against 45%, a project check. The part of the
+  power that does not scale with the lanes is 1.18 mW too high; most of it is
+  the clock wire of the always-on and root trees (`signoff/pending`).
+- The kit's extra DRC rules, which sign-off leaves out above 10,000 cells at
+  a release and, by this project's configuration, on every run: two of their
+  decks had not ended after 4 h 20 min on R24.
 
-Each has its figure and cause in `signoff/pending`. After the release, the
-ECO's last round was changed for the first two (R25 and R27, ECO only on
-R24's database after its second round, see `runs/`). A whole `make signoff`
-has not yet run it.
+Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`). Its release run
+gave SIGNOFF FAIL on a fast-corner hold path and three buffer outputs over
+their electrical limits, which the ECO's changed last round closes in R28.
+Since R28 the flow sizes every clock-tree buffer to its load (R29,
+`runs/r29_clock_sizing.rst`, a probe from R28's placement through the ECO):
+11% less standard-cell power at full load, the same locked share, and
+sign-off's clocks, electrical and slack groups pass on it. No whole sign-off
+run has taken that change yet.
 
-The figures below are R24's unless the Run column says otherwise.
+The figures below are R28's unless the Run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R24 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.352 ns (R20: +0.561 ns) | R24 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.68, +3.11; +2.70, +3.76, +3.77 ns | R24 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.134, +0.058 ns; **-0.026 ns** at fast on one endpoint | R24 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.34 and 0.75 ns | R24 |
-| Clock slew at typical | 150 ps | 93.8 ps | R24 |
-| Capacitance and slew against the cells' limits | none over | **2 outputs over 300 fF** (380.7 fF worst), **3 pins over their slew limit** by 4 ps, slow corner | R24 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R24 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R24 |
-| Core utilization | 52% | 53.4% after placement | R24 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R28 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.352 ns (R29, clock buffers sized: +0.312 ns) | R28 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.68, +3.11; +2.70, +3.76, +3.77 ns | R28 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.134, +0.058, +0.034 ns | R28 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.34 and 0.75 ns | R28 |
+| Clock slew at typical | 150 ps | 93.8 ps (R29: 98.9 ps) | R28 |
+| Capacitance and slew against the cells' limits | none over | none over, every corner | R28 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R28 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R28 |
+| Core utilization | 52% | 53.4% after placement | R28 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% | R24 |
-| Cells | about 32,000 planned | 34,261 after synthesis, 43,996 routed | R24 |
-| Idle standard-cell power against full load | at most 15% | 12.3% (2.88 of 23.30 mW) | R24 |
-| Locked standard-cell power against full load | at most 45% | **47.8%** (11.14 of 23.30 mW) | R24 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.15% on VDD (1.77 mV), 0.12% on VSS | R24 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.35 to 5.00 ns for the middle 98% | R24 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R24 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R24 |
-| Equivalence of the final netlist with the synthesised one | every register and output | 4,887 registers, 9 outputs, 1,622 macro inputs | R24 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R24 |
-| Detailed route | no violation | 0 violations, no antenna violation | R24 |
-| LVS | clean | clean, 361,590 instances and 44,069 nets | R24 |
-| DRC with density, on the finished GDS | clean | clean over 591 rules and density (release run) | R24 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | R24 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | R24 |
+| Flops behind clock gates | at least 85% | 97.5% | R28 |
+| Cells | about 32,000 planned | 34,261 after synthesis, 44,000 routed | R28 |
+| Idle standard-cell power against full load | at most 15% | 12.3% (2.88 of 23.30 mW; R29: 13.2%, 2.73 of 20.73 mW) | R28 |
+| Locked standard-cell power against full load | at most 45% | **47.8%** (11.13 of 23.30 mW; R29: 47.9%, 9.93 of 20.73 mW) | R28 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.15% on VDD (1.77 mV), 0.12% on VSS (1.44 mV) | R28 |
+| Clock arrival of clk_core registers, slow corner | no bar | 3.35 to 5.00 ns for the middle 98% | R28 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R28 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R28 |
+| Equivalence of the final netlist with the synthesised one | every register and output | 4,887 registers, 9 outputs, 1,622 macro inputs | R28 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R28 |
+| Detailed route | no violation | 0 violations, no antenna violation | R28 |
+| LVS | clean | clean, 361,574 instances and 44,072 nets | R28 |
+| DRC with density, on the finished GDS | clean | clean over the kit's 591 main rules and density; extra rules not run | R28 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | R28 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | R28 |
 
 The run table and the records are in `runs/`, the per-unit power table of
-R20 in `runs/power_breakdown.rst` (not repeated for R24).
+R28 in `runs/power_breakdown.rst`.
 
 ## Building and testing
 
@@ -108,19 +108,21 @@ scan-shift`, with `make scan-faults` planting chain faults that it must
 catch), the power ratios (`make power-ratios`), clock arrival and skew (`make
 clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check, the
-datapath clock stop and the proof of the shift-mode hold exceptions (`make shift-exceptions`). Once the
-sign-off run has ended, `make handoff-reports` adds its reports to the
-hand-off. The flow takes almost three hours on eight threads (R24: 2 h 47
-min, of which the three ECO rounds take 90 min, mostly in whole detailed-route
-passes), and the sign-off run about as long again, because the DRC deck's two
-slowest extra-rule decks run on one core each (R24: still running after 4 h 20 min, with other runs beside it).
+datapath clock stop (`make clock-stop`) and the proof of the shift-mode hold
+exceptions (`make shift-exceptions`). Once the sign-off run has ended, `make
+handoff-reports` adds its reports to the hand-off. The flow takes about three
+hours on eight threads (R28: 3 h 07 min, of which the three ECO rounds take 94
+min, mostly in whole detailed-route passes), and the sign-off run 45 min
+(R28). The configuration leaves out the kit's extra DRC rules, as the release
+bars do above 10,000 cells, because two of their decks run on one core each
+and had not ended after 4 h 20 min (R24).
 
     make signoff-release
 
 runs `signoff run signoff/srx_chip.toml --release` on the same built files
 into `build/signoff/release`; it may start once `make signoff` has begun its
 sign-off run. It fails while any row of `signoff/pending` stands, and it runs
-DRC without the kit's extra rules (R24: 88 min).
+DRC without the kit's extra rules, as every run now does (R24: 88 min).
 
     make handoff
 
