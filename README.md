@@ -21,7 +21,8 @@ for board and test engineers in `doc/integration.rst`.
 The design is **not signed off**. The last whole run, R28
 (`runs/r28_make_signoff.rst`), built the chip from a clean checkout of
 d7b7310 with `make signoff`, and sign-off judged it at c40d4d6, which only
-adds the record of its figures and drops two pending rows: **SIGNOFF
+adds the record of its figures and drops the pending rows of R24's hold and
+electrical misses: **SIGNOFF
 OPEN**, 29 checks passed, with DRC (the kit's main rules and density) and LVS
 clean on the finished GDS with seal ring and fill, timing met at every corner
 in both modes and no electrical miss. The hand-off in `build/handoff/` is
@@ -31,15 +32,16 @@ complete for R28. What is open:
   the port pins on the bond pads. `scripts/check_route_layers.py` finds no
   signal wire off Metal1 to Metal5.
 - The locked power ratio, 47.8% against 45%, a project check. The part of the
-  power that does not scale with the lanes is 1.18 mW too high; most of it is
-  the clock wire of the always-on and root trees (`signoff/pending`).
+  power that does not scale with the lanes is 7.08 mW, 1.18 mW above what 45%
+  allows, and 3.14 mW of it is the clock trees ahead of the lane gates
+  (`signoff/pending`).
 - The kit's extra DRC rules, which sign-off leaves out above 10,000 cells at
   a release and, by this project's configuration, on every run: two of their
   decks had not ended after 4 h 20 min on R24.
 
 Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`). Its release run
-gave SIGNOFF FAIL on a fast-corner hold path and three buffer outputs over
-their electrical limits, which the ECO's changed last round closes in R28.
+gave SIGNOFF FAIL on a fast-corner hold path and three buffers over their
+electrical limits, which the ECO's changed last round closes in R28.
 Since R28 the flow sizes every clock-tree buffer to its load (R29,
 `runs/r29_clock_sizing.rst`, a probe from R28's placement through the ECO):
 11% less standard-cell power at full load, the same locked share, and
