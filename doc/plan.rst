@@ -415,7 +415,10 @@ Clocks
 
 Clock gating has three levels. A root gate covers the datapath, one gate
 covers each hypothesis, and further gates cover register groups. Memory clocks
-and the always-on control branch off ahead of the root gate.
+and the always-on control branch off ahead of the root gate. Each memory has a
+gate of its own, which opens for the edges that carry an access and for the
+whole BIST run. A memory ignores an edge without an access, so this gate
+changes nothing that the memory does.
 
 Gating
 ~~~~~~
@@ -435,6 +438,11 @@ then stay shut in idle and in the quiet parts of a burst.
 
 The synchronizers, the reset logic, the clk_half divider, the read side of the
 receiver and a few single flops stay on the ungated clk_core branch.
+
+The memory gates and the other gates of the clocks unit are placed with that
+unit next to the clock entry, so the long branch out to each memory is gated
+as well. In locked mode only the running lane's memory and the detector's
+memories during their accesses see the clock.
 
 The write side of the receiver has a separate gate on clk_afe, enabled by the
 reset synchronizer of that side. AFE_RUN low holds the write side in reset as
@@ -459,8 +467,16 @@ hypothesis gates. The builder also makes almost every buffer a
   that keeps the slew on its net within 0.13 ns at the slow corner on
   placement parasitics (R29: 1,011, 479 and 59 of 1,549, and 11% less
   standard-cell power at full load).
-- Each early branch gets a chain of delay cells at its entry, which brings its
-  mean arrival to the median of all clk_core registers.
+- Before the tree is built, the always-on registers and the group gates on
+  clk_core are moved onto a net of their own behind one buffer at the clock
+  entry. The builder would otherwise put the gates on the tree of the
+  memories, and the balance would find no branch above the leaves that
+  reaches registers only (R30: 33 chains with 130 cells, which switch in
+  every mode).
+- That branch gets one chain of delay cells at its top, which brings its
+  latest tenth to the median of all clk_core registers. Each branch that is
+  still early gets a chain at its own entry, which brings its mean arrival to
+  the same median.
 - The clk_half registers are raised to the same median behind the clock mux.
 
 The memory clocks stay early, as the read path needs, and so does the clk_half
@@ -728,8 +744,9 @@ read path then adds these terms:
      - about 1.0
 
 For that reason each ``DOUT`` goes straight into a register at the pins, and
-the memory clocks branch off the tree ahead of the clock gates. The capture
-registers then see the clock later than the memory does.
+the memory clocks branch off the tree ahead of the root gate, each behind
+only its own access gate. The capture registers then see the clock later than
+the memory does.
 
 Hold margins
 ~~~~~~~~~~~~

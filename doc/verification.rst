@@ -335,10 +335,15 @@ reached. No run reaches these four places:
 Mutants
 ~~~~~~~
 
-On the RTL of R16, which has not changed since, the mutant check catches 28 of 30 mutants over all modules
-and 19 of 20 in control logic, against 28 and 17 in R16. Sign-off replaces
-three more as proved equivalent (the drain counter below, a hold of the profile
-port's BIST pipe and the sample capture enable), and three survivors are left.
+On the RTL with the memory clock gates (R31), the mutant check catches 29 of
+30 mutants over all modules and 19 of 20 in control logic, against 28 of 30
+and 19 of 20 on the RTL of R16 to R30. The draw depends on the RTL, so the
+root clock-gate enable is no longer drawn, and two mutants of the memory gate
+enables are drawn and caught (BIST enable stuck at 0 in the noise memory's
+enable by ``bist``, the profile memory's access enable inverted by
+``locked``). Sign-off replaces three more as proved equivalent (the drain
+counter below, a hold of the profile port's BIST pipe and the sample capture
+enable), and two survivors are left.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +357,7 @@ port's BIST pipe and the sample capture enable), and three survivors are left.
    * - ``slot_loop``: constant inverted in the negate select of the Q sums
      - survives, equivalent (proof below)
    * - ``srx_core``: root clock-gate enable stuck at 1
-     - survives in sign-off's mutant check, changes power only (argument below); caught by the project's clock-stop check
+     - survived in sign-off's mutant check up to R30, changes power only (argument below); caught by the project's clock-stop check
    * - ``corr_lane``: ``acc_wr_en`` without reset
      - survives, shows only in words that the documents leave undefined (argument below)
    * - ``mbist``: ``busy`` stuck at 1 in the drain counter
@@ -409,9 +414,9 @@ AFE runs, because the receiver's words keep it active.
 
 ``acc_wr_en`` without reset keeps its value through a reset. The lane clocks
 stop with the reset, so a reset that meets a write in flight leaves the enable
-high, and the accumulator memory, whose clock is not gated, takes that one
-write and repeats it unchanged until the lane's clock next runs, whose first
-edge clears the enable. BIST opens every lane clock, and owns port B while it
+high, and the accumulator memory, whose clock gate stays open while the
+enable is high, takes that one write and repeats it unchanged until the
+lane's clock next runs, whose first edge clears the enable. BIST opens every lane clock, and owns port B while it
 runs. The word written is a sum from the burst that the reset abandoned. Every
 window writes each electrode's word with a product-only write before the
 detector reads it, except electrodes that an early marker makes the window
@@ -463,6 +468,13 @@ enable from ``scan_en``. On the netlists of R21 and of the release run (R24) the
 ``bist`` run passes at gate level with the exact length, and so do the other
 eleven runs, the scan shift through the four chains and the equivalence
 check.
+
+Each memory's clock gate opens for the cycles in which the memory's own
+access enables or the BIST enable are high. The memory models act on a clock
+edge only when the access enable is high, as the datasheet describes the
+macros, so the gate removes edges on which the memory does nothing, and every
+run passes with it on the RTL (R31). The gate-level runs on a netlist with
+the gates follow with the next whole run.
 
 The memories' datasheet forbids an access in the cycle before and the cycle
 after BIST_EN changes. A BIST run started in mid-window can break that rule,

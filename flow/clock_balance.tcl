@@ -218,9 +218,6 @@ if { !$::env(SRX_CLOCK_SIZING) } {
 set arrivals [balance_arrivals $::balance_clock]
 set values [lsort -real [dict values $arrivals]]
 set target [lindex $values [expr { [llength $values] / 2 }]]
-set entries [balance_entries [$balance_root getNet] $arrivals $target {}]
-utl::report [format "Clock balance: %d registers on %s from %.3f to %.3f ns, median %.3f ns, %d early branches" \
-  [llength $values] $::balance_clock [lindex $values 0] [lindex $values end] $target [llength $entries]]
 
 # DELAY CHAINS
 # Each chain is built from the load pins backwards, the largest cell first,
@@ -278,6 +275,27 @@ proc balance_chain { iterms sinks lift clock } {
   utl::report [format "  %-60s %5d registers, mean %.3f to %.3f ns, %d cells" \
     $pin_name [llength $sinks] $start $mean $chain]
 }
+
+# ALWAYS-ON BRANCH
+# The branch behind clock_always_on (flow/pre_cts.tcl) takes one chain at its
+# top, up to where its latest tenth meets the median. The search below then
+# finds only what stays early after that.
+set always_on [[ord::get_db_block] findInst clock_always_on]
+if { $always_on ne "NULL" } {
+  set sinks [balance_sinks [[$always_on findITerm X] getNet] $arrivals]
+  if { $sinks != -1 && [llength $sinks] > 0 } {
+    set branch [lsort -real [lmap inst $sinks { dict get $arrivals $inst }]]
+    set late [lindex $branch [expr { [llength $branch] * 9 / 10 }]]
+    if { $target - $late >= $::balance_least } {
+      balance_chain [list [$always_on findITerm A]] $sinks [expr { $target - $late }] $::balance_clock
+      set arrivals [balance_arrivals $::balance_clock]
+    }
+  }
+}
+
+set entries [balance_entries [$balance_root getNet] $arrivals $target {}]
+utl::report [format "Clock balance: %d registers on %s from %.3f to %.3f ns, median %.3f ns, %d early branches" \
+  [llength $values] $::balance_clock [lindex $values 0] [lindex $values end] $target [llength $entries]]
 
 foreach entry $entries {
   balance_chain {*}$entry $::balance_clock

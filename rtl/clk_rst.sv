@@ -11,9 +11,15 @@ module clk_rst #(
   input  logic               afe_clk,
   input  logic               root_en,
   input  logic [NUM_HYP-1:0] hyp_gate_en,
+  input  logic [NUM_HYP-1:0] acc_clk_en,
+  input  logic               noise_clk_en,
+  input  logic               profile_clk_en,
   output logic               clk_core,
   output logic               clk_dp,
   output logic [NUM_HYP-1:0] clk_hyp,
+  output logic [NUM_HYP-1:0] clk_acc,
+  output logic               clk_noise,
+  output logic               clk_profile,
   output logic               clk_half,
   output logic               rst_core_n,
   output logic               rst_dp_n,
@@ -110,5 +116,32 @@ module clk_rst #(
       .gclk    (clk_hyp[h])
     );
   end
+
+  // MEMORY CLOCK GATES
+  // Each memory's clock runs only in cycles with an access or during BIST. They
+  // sit here, next to the clock entry, so that the long branch out to each
+  // memory is gated too.
+  for (genvar h = 0; h < NUM_HYP; h++) begin : g_acc
+    icg u_acc_gate (
+      .clk     (clk_core),
+      .en      (acc_clk_en[h]),
+      .test_en (test_mode),
+      .gclk    (clk_acc[h])
+    );
+  end
+
+  icg u_noise_gate (
+    .clk     (clk_core),
+    .en      (noise_clk_en),
+    .test_en (test_mode),
+    .gclk    (clk_noise)
+  );
+
+  icg u_profile_gate (
+    .clk     (clk_core),
+    .en      (profile_clk_en),
+    .test_en (test_mode),
+    .gclk    (clk_profile)
+  );
 
 endmodule

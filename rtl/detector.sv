@@ -4,6 +4,8 @@ module detector #(
 ) (
   input  logic                      clk,
   input  logic                      clk_mem,
+  input  logic                      clk_noise,
+  input  logic                      clk_profile,
   input  logic                      rst_n,
   input  logic                      test_mode,
   input  logic [6:0]                cfg_rows,
@@ -54,7 +56,9 @@ module detector #(
   input  logic                      bist_pattern,
   input  logic                      bist_busy,
   output logic [63:0]               noise_rd_q,
-  output logic [15:0]               profile_rd_q
+  output logic [15:0]               profile_rd_q,
+  output logic                      noise_mem_en,
+  output logic                      profile_mem_en
 );
 
   // Pass timing, in cycles from the first cycle of the pass. The tip pass reads the noise map
@@ -577,8 +581,10 @@ module detector #(
     end
   end
 
+  assign noise_mem_en = noise_en;
+
   sram_noise u_noise (
-    .clk       (clk_mem),
+    .clk       (clk_noise),
     .test_mode (test_mode),
     .en        (noise_en),
     .we        (noise_we),
@@ -1051,8 +1057,10 @@ module detector #(
     end
   end
 
+  assign profile_mem_en = profile_en;
+
   sram_profile u_profile (
-    .clk       (clk_mem),
+    .clk       (clk_profile),
     .test_mode (test_mode),
     .en        (profile_en),
     .we        (profile_we),

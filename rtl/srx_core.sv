@@ -36,6 +36,14 @@ module srx_core #(
   logic               rst_afe_n;
   logic               root_en;
   logic [NUM_HYP-1:0] hyp_gate_en;
+  logic [NUM_HYP-1:0] clk_acc;
+  logic               clk_noise;
+  logic               clk_profile;
+  logic [NUM_HYP-1:0] acc_clk_en;
+  logic               noise_clk_en;
+  logic               profile_clk_en;
+  logic               noise_mem_en;
+  logic               profile_mem_en;
 
   // CONFIGURATION
   logic               cfg_run;
@@ -175,28 +183,40 @@ module srx_core #(
   clk_rst #(
     .NUM_HYP (NUM_HYP)
   ) u_clk_rst (
-    .osc_clk     (osc_clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .dp_reset    (cfg_dp_reset),
-    .afe_reset   (cfg_afe_reset),
-    .afe_run     (cfg_afe_run),
-    .afe_clk     (afe_clk),
-    .root_en     (root_en),
-    .hyp_gate_en (hyp_gate_en),
-    .clk_core    (clk_core),
-    .clk_dp      (clk_dp),
-    .clk_hyp     (clk_hyp),
-    .clk_half    (clk_half),
-    .rst_core_n  (rst_core_n),
-    .rst_dp_n    (rst_dp_n),
-    .rst_half_n  (rst_half_n),
-    .rst_afe_n   (rst_afe_n)
+    .osc_clk        (osc_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .dp_reset       (cfg_dp_reset),
+    .afe_reset      (cfg_afe_reset),
+    .afe_run        (cfg_afe_run),
+    .afe_clk        (afe_clk),
+    .root_en        (root_en),
+    .hyp_gate_en    (hyp_gate_en),
+    .acc_clk_en     (acc_clk_en),
+    .noise_clk_en   (noise_clk_en),
+    .profile_clk_en (profile_clk_en),
+    .clk_core       (clk_core),
+    .clk_dp         (clk_dp),
+    .clk_hyp        (clk_hyp),
+    .clk_acc        (clk_acc),
+    .clk_noise      (clk_noise),
+    .clk_profile    (clk_profile),
+    .clk_half       (clk_half),
+    .rst_core_n     (rst_core_n),
+    .rst_dp_n       (rst_dp_n),
+    .rst_half_n     (rst_half_n),
+    .rst_afe_n      (rst_afe_n)
   );
 
   // Gate enables are registered levels, so each gate opens one cycle ahead of its first edge.
   assign root_en     = rx_active | burst_active | det_busy | bist_busy | ~noise_valid;
   assign hyp_gate_en = burst_hyp_en | det_hyp_busy | {NUM_HYP{bist_busy}};
+
+  // A memory ignores every clock edge without an access, so its gate opens for
+  // the edges that carry one and for the whole BIST run.
+  assign acc_clk_en     = acc_rd_en | acc_wr_en | {NUM_HYP{bist_en}};
+  assign noise_clk_en   = noise_mem_en | bist_en;
+  assign profile_clk_en = profile_mem_en | bist_en;
 
   assign afe_conv_clk = clk_half;
 
@@ -344,7 +364,7 @@ module srx_core #(
     );
 
     sram_acc u_acc (
-      .clk       (clk_core),
+      .clk       (clk_acc[h]),
       .test_mode (test_mode),
       .rd_en     (acc_rd_en[h]),
       .rd_addr   (acc_rd_addr[h]),
@@ -381,6 +401,8 @@ module srx_core #(
   ) u_detector (
     .clk                (clk_dp),
     .clk_mem            (clk_core),
+    .clk_noise          (clk_noise),
+    .clk_profile        (clk_profile),
     .rst_n              (rst_dp_n),
     .test_mode          (test_mode),
     .cfg_rows           (cfg_rows),
@@ -431,7 +453,9 @@ module srx_core #(
     .bist_pattern       (bist_pattern),
     .bist_busy          (bist_busy),
     .noise_rd_q         (noise_rd_q),
-    .profile_rd_q       (profile_rd_q)
+    .profile_rd_q       (profile_rd_q),
+    .noise_mem_en       (noise_mem_en),
+    .profile_mem_en     (profile_mem_en)
   );
 
   // HOST INTERFACE
