@@ -78,6 +78,16 @@ set clock_slew_bar 0.17
 set reach [expr { 250 * [$block getDbUnitsPerMicron] }]
 set clock_buffers 0
 set clock_nets 0
+
+# Each buffer is the smallest that drives its group with 0.13 ns of output
+# slew at the slow corner (Liberty tables: 38, 76 and 150 fF for buf_2, _4 and
+# _8). The load is 4 fF a pin and 0.3 fF for each micron of the group's span,
+# which covers the routed wire that placement estimates leave out. R30 put
+# buf_8 everywhere, 19 of its 47 right next to a single load.
+set clock_pin_ff 4.0
+set clock_wire_ff 0.3
+set clock_buffer_ff [dict create sg13g2_buf_2 38.0 sg13g2_buf_4 76.0]
+set clock_cells [dict create]
 proc load_iterms { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -151,20 +161,38 @@ foreach net $slow_nets {
     set pins {}
     set sum_x 0
     set sum_y 0
+    set xs {}
+    set ys {}
     foreach entry $group {
       lassign $entry iterm x y
       lappend pins [iterm_pin $iterm]
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
+      lappend xs $x
+      lappend ys $y
     }
-    set location [list [ord::dbu_to_microns [expr { $sum_x / [llength $group] }]] \
-      [ord::dbu_to_microns [expr { $sum_y / [llength $group] }]]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    set center_x [expr { $sum_x / [llength $group] }]
+    set center_y [expr { $sum_y / [llength $group] }]
+    lappend xs $center_x
+    lappend ys $center_y
+    set span [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+    set load_ff [expr { $clock_pin_ff * [llength $group] + $clock_wire_ff * $span }]
+    set cell sg13g2_buf_8
+    foreach candidate {sg13g2_buf_2 sg13g2_buf_4} {
+      if { $load_ff <= [dict get $clock_buffer_ff $candidate] } {
+        set cell $candidate
+        break
+      }
+    }
+    dict incr clock_cells $cell
+    set location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
       -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers
     incr clock_buffers
   }
 }
-utl::report "Buffers on slow clock nets: $clock_buffers on $clock_nets nets."
+utl::report "Buffers on slow clock nets: $clock_buffers on $clock_nets nets ($clock_cells)."
 
 # LONG DATA NETS
 # Where a net detours around the noise map, the extraction's capacitance
