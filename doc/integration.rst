@@ -327,7 +327,7 @@ For shift, the tester provides:
   from 16 ns before the next rising edge, and ``spi_miso`` from 16 ns before
   the next falling edge.
 
-In test mode the root, hypothesis and receiver clock gates are open, the
+In test mode the root, hypothesis, host and receiver clock gates are open, the
 register-group gates open while ``scan_en`` is high, the half-rate domain and
 ``afe_conv_clk`` run on ``osc_clk``, the reset synchronizers are bypassed and
 the read data of the memories is forced to zero.

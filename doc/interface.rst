@@ -532,8 +532,8 @@ takes effect and 5,126 to 5,133 cycles after the 40th rising edge of
 Test mode
 ---------
 
-With ``test_mode`` high, the root, hypothesis and receiver clock gates are
-open, the clk_half domain runs on ``osc_clk``, the reset synchronizers are
+With ``test_mode`` high, the root, hypothesis, host and receiver clock gates
+are open, the clk_half domain runs on ``osc_clk``, the reset synchronizers are
 bypassed so that ``rst_n`` resets the chip directly, and the memories' read
 data is forced to zero. The register-group clock gates that synthesis infers
 open while ``scan_en`` is high and follow their enables otherwise, so the

@@ -62,7 +62,7 @@ Units
    * - Clocks and resets
      - ``clk_rst``
      - all
-     - core/2 divider, test clock mux, root and hypothesis clock gates, reset synchronizers
+     - core/2 divider, test clock mux, root, hypothesis and host clock gates, reset synchronizers
 
 A lane tile is one ``nco``, one ``corr_lane``, one ``det_slice`` and one
 accumulator memory. Memories, clock gates, clock muxes and synchronizers sit
@@ -418,7 +418,9 @@ covers each hypothesis, and further gates cover register groups. Memory clocks
 and the always-on control branch off ahead of the root gate. Each memory has a
 gate of its own, which opens for the edges that carry an access and for the
 whole BIST run. A memory ignores an edge without an access, so this gate
-changes nothing that the memory does.
+changes nothing that the memory does. A host gate on the always-on branch
+covers the register file, the report FIFO and the core side of the SPI
+target.
 
 Gating
 ~~~~~~
@@ -431,6 +433,9 @@ then stay shut in idle and in the quiet parts of a burst.
   pulse is in flight.
 - The BIST sequencer and its port and compare registers load while BIST runs.
 - The interrupt registers load when one of their inputs moves.
+- The host gate opens for a request, its response, a report push or pop, and
+  while the core or datapath reset is held. The winner, the error counters, the interrupt
+  and the request synchronizer stay ahead of it.
 - The capture registers of the noise and profile memories load when a read
   returns.
 - The burst timer is cleared once when RUN falls.

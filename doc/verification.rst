@@ -476,6 +476,18 @@ macros, so the gate removes edges on which the memory does nothing, and every
 run passes with it on the RTL (R31). The gate-level runs on a netlist with
 the gates follow with the next whole run.
 
+The host gate opens in every cycle in which a register behind it can load,
+and while the core or datapath reset is held. A first version without the
+reset term failed all twelve bench runs on the RTL (HYP_ENABLE read 0x0
+against 0xF, and the report FIFO filled and dropped reports). The bench
+holds ``rst_n`` low from time zero, so an asynchronous reset has no falling
+edge to act on, and a register takes its reset value only at its first clock
+edge. Behind a shut gate that edge never came. In silicon the reset acts
+without a clock, so the term costs nothing but a few edges in reset. With
+it every run passes (R32 probe), and so do the four-state reset check, the
+clock-stop check and the gated share (97.5%). The mutant check catches 29 of
+30 and 19 of 20 on this RTL, with the same two survivors.
+
 The memories' datasheet forbids an access in the cycle before and the cycle
 after BIST_EN changes. A BIST run started in mid-window can break that rule,
 because the lanes then access their memories in every cycle. Every BIST run

@@ -6,6 +6,42 @@ read_sdc $::env(SRX_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK GATE OUTPUTS
+# The builder places the first buffer under a gate at the centre of that
+# gate's sinks. Where the sinks are far from the gate, sg13g2_slgcp_1 then
+# drives the whole wire out to them (host gate in a probe at the tree: 133 fF
+# and 0.84 ns of slew at the slow corner, 0.64 ns of delay). A gate whose output
+# slew is over 0.3 ns gets a buffer right next to it, which the sizing below
+# brings down to its load.
+set block [ord::get_db_block]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gclk [get_pins -quiet "[$inst getName]/GCLK"]
+  if { [llength $gclk] != 1 } {
+    continue
+  }
+  set slew [get_property $gclk slew_max]
+  if { $slew <= 0.3 } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_gate_buffer$gate_buffers -net_name clock_gate_net$gate_buffers
+  utl::report [format "Clock gate %s: output slew %.3f ns, buffered" [$inst getName] $slew]
+  incr gate_buffers
+}
+estimate_parasitics -placement
+
 # CLOCK BUFFER SIZING
 # On by default since R29, a probe to the routed database with 11% less
 # full-load power; SRX_CLOCK_SIZING=0 gives the tree of R28.

@@ -1,4 +1,4 @@
-// Core clock, half-rate AFE clock, datapath clock gates and the reset synchronizers.
+// Core clock, half-rate AFE clock, the datapath, memory and host clock gates and the reset synchronizers.
 module clk_rst #(
   parameter int NUM_HYP = 5
 ) (
@@ -14,12 +14,14 @@ module clk_rst #(
   input  logic [NUM_HYP-1:0] acc_clk_en,
   input  logic               noise_clk_en,
   input  logic               profile_clk_en,
+  input  logic               host_clk_en,
   output logic               clk_core,
   output logic               clk_dp,
   output logic [NUM_HYP-1:0] clk_hyp,
   output logic [NUM_HYP-1:0] clk_acc,
   output logic               clk_noise,
   output logic               clk_profile,
+  output logic               clk_host,
   output logic               clk_half,
   output logic               rst_core_n,
   output logic               rst_dp_n,
@@ -142,6 +144,17 @@ module clk_rst #(
     .en      (profile_clk_en),
     .test_en (test_mode),
     .gclk    (clk_profile)
+  );
+
+  // HOST CLOCK GATE
+  // The gate also stays open while the core or datapath reset is held, so
+  // that a simulation that starts in reset gives the host registers a clock
+  // edge to take their reset values on.
+  icg u_host_gate (
+    .clk     (clk_core),
+    .en      (host_clk_en | ~rst_core_n | ~dp_release),
+    .test_en (test_mode),
+    .gclk    (clk_host)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module regfile #(
   parameter int NUM_HYP = 5
 ) (
   input  logic                     clk,
+  input  logic                     clk_host,
   input  logic                     rst_n,
   input  logic                     req_valid,
   input  logic                     req_write,
@@ -10,6 +11,7 @@ module regfile #(
   input  logic [31:0]              req_wdata,
   output logic                     rsp_valid,
   output logic [31:0]              rsp_rdata,
+  output logic                     host_busy,
   output logic                     cfg_run,
   output logic                     cfg_afe_run,
   output logic                     cfg_locked,
@@ -92,11 +94,12 @@ module regfile #(
   localparam logic [31:0] ID_VALUE = 32'h5352_0100 | 32'(NUM_HYP);
 
   // REQUEST DECODE
+  // Registers on clk_host load only in cycles with host_busy high, which opens the host clock
+  // gate. The winner, the error counters and the interrupt follow datapath events and stay on clk.
   logic host_write;
   logic host_read;
   logic profile_read;
   logic plain_read;
-  logic host_busy;
 
   assign host_write   = req_valid & req_write;
   assign host_read    = req_valid & ~req_write;
@@ -108,7 +111,7 @@ module regfile #(
 
   assign write_ctrl = host_write & (req_addr == ADDR_CTRL);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run          <= 1'b0;
       cfg_afe_run      <= 1'b0;
@@ -130,7 +133,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       bist_start_reg <= 1'b0;
     end else if (host_busy) begin
@@ -139,7 +142,7 @@ module regfile #(
   end
 
   // CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_hyp_enable <= '1;
     end else if (host_write && req_addr == ADDR_HYP_ENABLE) begin
@@ -147,7 +150,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rows <= 7'h30;
     end else if (host_write && req_addr == ADDR_ROWS) begin
@@ -155,7 +158,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_product_shift <= 3'd5;
     end else if (host_write && req_addr == ADDR_PRODUCT_SHIFT) begin
@@ -163,7 +166,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_noise_k     <= 4'd8;
       cfg_noise_alpha <= 3'd3;
@@ -173,7 +176,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_noise_init <= 32'h0100_0040;
     end else if (host_write && req_addr == ADDR_NOISE_INIT) begin
@@ -181,7 +184,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_score_min <= 24'h00_1000;
     end else if (host_write && req_addr == ADDR_SCORE_MIN) begin
@@ -189,7 +192,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_burst_period <= 16'h0C00;
     end else if (host_write && req_addr == ADDR_BURST_PERIOD) begin
@@ -197,7 +200,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tip_start <= '0;
     end else if (host_write && req_addr == ADDR_TIP_START) begin
@@ -205,7 +208,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tip_start_wr <= 1'b0;
     end else if (host_busy) begin
@@ -213,7 +216,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tip_frames  <= 4'd1;
       cfg_ring_frames <= 4'd1;
@@ -225,7 +228,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       cfg_kp <= 8'h40;
       cfg_ki <= 8'h08;
@@ -236,7 +239,7 @@ module regfile #(
   end
 
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_nco_step
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_host or negedge rst_n) begin
       if (!rst_n) begin
         cfg_nco_step[h] <= '0;
       end else if (host_write && req_addr == ADDR_NCO_STEP0 + 7'(h)) begin
@@ -327,7 +330,7 @@ module regfile #(
   // until an input of theirs moves.
   assign irq_change = (bist_done != bist_done_last) | (|irq_events) | (|irq_clear) | (irq_n != irq_n_next);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= 5'b00001;
     end else if (host_write && req_addr == ADDR_IRQ_ENABLE) begin
@@ -367,7 +370,7 @@ module regfile #(
   assign profile_timeout = profile_pending & ~prof_rd_valid & (profile_wait == PROFILE_TIMEOUT);
   assign prof_rd_addr    = profile_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       profile_addr <= '0;
     end else if (host_write && req_addr == ADDR_PROFILE_ADDR) begin
@@ -382,7 +385,7 @@ module regfile #(
 
   assign profile_waiting = profile_pending & ~profile_answer & ~profile_timeout;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       prof_rd_req     <= 1'b0;
       profile_pending <= 1'b0;
@@ -454,7 +457,7 @@ module regfile #(
   end
 
   // RESPONSE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_host or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid  <= 1'b0;
       report_pop <= 1'b0;
@@ -464,7 +467,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_host) begin
     if (plain_read) begin
       rsp_rdata <= read_data;
     end else if (profile_answer) begin

@@ -7,7 +7,8 @@ module report_fifo (
   input  logic        pop,
   output logic [63:0] head,
   output logic [3:0]  count,
-  output logic        drop
+  output logic        drop,
+  output logic        busy
 );
 
   logic [63:0] entries [8];
@@ -25,6 +26,10 @@ module report_fifo (
   assign do_pop  = pop & ~empty;
   assign do_push = push & (~full | do_pop);
   assign drop    = push & full & ~do_pop;
+
+  // Every register here loads only on a push or a pop, so busy can enable the
+  // clock gate ahead of the FIFO.
+  assign busy = push | pop;
 
   // STORAGE
   // The oldest report is always in entry 0 and a pop shifts the rest down,

@@ -6,13 +6,15 @@ module spi_target (
   output logic        spi_miso,
   input  logic        rst_n,
   input  logic        clk,
+  input  logic        clk_host,
   input  logic        rst_core_n,
   output logic        req_valid,
   output logic        req_write,
   output logic [6:0]  req_addr,
   output logic [31:0] req_wdata,
   input  logic        rsp_valid,
-  input  logic [31:0] rsp_rdata
+  input  logic [31:0] rsp_rdata,
+  output logic        core_busy
 );
 
   localparam logic [5:0] READ_CAPTURE  = 6'd7;   // count before the 8th rising edge
@@ -103,15 +105,25 @@ module spi_target (
     if (!rst_core_n) begin
       settle_count <= '0;
       toggle_seen  <= 1'b0;
-      req_valid    <= 1'b0;
-      req_write    <= 1'b0;
-      req_addr     <= '0;
     end else begin
       if (!settled) begin
         settle_count <= settle_count + 2'd1;
       end
       toggle_seen <= toggle_sync;
-      req_valid   <= new_request;
+    end
+  end
+
+  // The request and response registers change only in a cycle with core_busy high, so they run
+  // on clk_host. The synchronizer and the edge detector sample every cycle and stay on clk.
+  assign core_busy = new_request | req_valid | rsp_valid;
+
+  always_ff @(posedge clk_host or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_addr  <= '0;
+    end else begin
+      req_valid <= new_request;
       if (new_request) begin
         req_write <= hold_write;
         req_addr  <= hold_addr;
@@ -119,7 +131,7 @@ module spi_target (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_host) begin
     if (new_request) begin
       req_wdata <= hold_wdata;
     end
@@ -128,7 +140,7 @@ module spi_target (
   // READ RESPONSE
   logic [31:0] rsp_hold;
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  always_ff @(posedge clk_host or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rsp_hold <= '0;
     end else if (rsp_valid) begin

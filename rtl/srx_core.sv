@@ -29,6 +29,7 @@ module srx_core #(
   logic               clk_core;
   logic               clk_dp;
   logic [NUM_HYP-1:0] clk_hyp;
+  logic               clk_host;
   logic               clk_half;
   logic               rst_core_n;
   logic               rst_dp_n;
@@ -44,6 +45,7 @@ module srx_core #(
   logic               profile_clk_en;
   logic               noise_mem_en;
   logic               profile_mem_en;
+  logic               host_clk_en;
 
   // CONFIGURATION
   logic               cfg_run;
@@ -170,6 +172,9 @@ module srx_core #(
   logic [63:0]        report_head;
   logic [3:0]         report_count;
   logic               report_drop;
+  logic               spi_busy;
+  logic               regfile_busy;
+  logic               report_busy;
 
   // BIST
   logic               bist_en;
@@ -195,12 +200,14 @@ module srx_core #(
     .acc_clk_en     (acc_clk_en),
     .noise_clk_en   (noise_clk_en),
     .profile_clk_en (profile_clk_en),
+    .host_clk_en    (host_clk_en),
     .clk_core       (clk_core),
     .clk_dp         (clk_dp),
     .clk_hyp        (clk_hyp),
     .clk_acc        (clk_acc),
     .clk_noise      (clk_noise),
     .clk_profile    (clk_profile),
+    .clk_host       (clk_host),
     .clk_half       (clk_half),
     .rst_core_n     (rst_core_n),
     .rst_dp_n       (rst_dp_n),
@@ -217,6 +224,11 @@ module srx_core #(
   assign acc_clk_en     = acc_rd_en | acc_wr_en | {NUM_HYP{bist_en}};
   assign noise_clk_en   = noise_mem_en | bist_en;
   assign profile_clk_en = profile_mem_en | bist_en;
+
+  // The host gate opens only in a cycle in which a register on clk_host loads,
+  // so each host unit's busy output covers every load condition of its
+  // registers on clk_host.
+  assign host_clk_en = spi_busy | regfile_busy | report_busy;
 
   assign afe_conv_clk = clk_half;
 
@@ -466,19 +478,22 @@ module srx_core #(
     .spi_miso  (spi_miso),
     .rst_n     (rst_n),
     .clk       (clk_core),
+    .clk_host  (clk_host),
     .rst_core_n(rst_core_n),
     .req_valid (req_valid),
     .req_write (req_write),
     .req_addr  (req_addr),
     .req_wdata (req_wdata),
     .rsp_valid (rsp_valid),
-    .rsp_rdata (rsp_rdata)
+    .rsp_rdata (rsp_rdata),
+    .core_busy (spi_busy)
   );
 
   regfile #(
     .NUM_HYP (NUM_HYP)
   ) u_regfile (
     .clk                (clk_core),
+    .clk_host           (clk_host),
     .rst_n              (rst_core_n),
     .req_valid          (req_valid),
     .req_write          (req_write),
@@ -486,6 +501,7 @@ module srx_core #(
     .req_wdata          (req_wdata),
     .rsp_valid          (rsp_valid),
     .rsp_rdata          (rsp_rdata),
+    .host_busy          (regfile_busy),
     .cfg_run            (cfg_run),
     .cfg_afe_run        (cfg_afe_run),
     .cfg_locked         (cfg_locked),
@@ -540,14 +556,15 @@ module srx_core #(
   );
 
   report_fifo u_report_fifo (
-    .clk       (clk_core),
+    .clk       (clk_host),
     .rst_n     (rst_dp_n),
     .push      (report_push),
     .push_data (report_data),
     .pop       (report_pop),
     .head      (report_head),
     .count     (report_count),
-    .drop      (report_drop)
+    .drop      (report_drop),
+    .busy      (report_busy)
   );
 
   mbist #(
