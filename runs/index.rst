@@ -345,17 +345,39 @@ Runs
      - 0.668
      - 44,053
      - clock sizing
+   * - R30
+     - ecd1e9f (sign-off at e913fe9)
+     - flow from a clean clone, resumed at the ECO in a second session; whole sign-off run
+     - +0.566 (func, slow)
+     - 0
+     - +0.031 (func and shift, fast)
+     - 0
+     - 0 (main rules and density); LVS clean
+     - 0.668
+     - 44,055
+     - clock sizing through sign-off
+   * - R32
+     - 6c6288b and 4236866
+     - probes at the tree (placement parasitics)
+     - +0.08 to +0.01 after the tree
+     - not timed
+     - +0.05 after the tree
+     - not routed
+     - not run
+     - not counted
+     - not counted
+     - clock power probes
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
-R24, R28 and R29 (extracted parasitics, one corner a session), the hold ECO's own timing
+R24, R28 to R30 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
-and the flow's own for R05, R09, R11 and R14, and for R29's area and cells.
+and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
 this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R28's database, with the design, bench, size, placement, slack, power,
-routing and constraint groups, before R28's sign-off run. R18 failed that
+R30's database, with the design, bench, size, placement, slack, power,
+routing and constraint groups, before R30's sign-off run. R18 failed that
 check because the file, then written from R13's database, lacked eight
 figures that the sign-off command now records.
