@@ -763,17 +763,22 @@ root gate than on the delay cells of the balance. Short paths between the two
 lose up to 0.19 ns once routed, and without further repair the fast corner
 misses hold (R13).
 
-We therefore give the routed database two more rounds of repair before the
-GDS. Both rounds work on parasitics extracted as sign-off extracts them, from
-one extraction with the capacitance scaled by 1.12, 1 and 0.88 for the slow,
-typical and fast corners. Both keep 0.03 ns of hold and 0.02 ns of setup
-margin, place only the new cells and route the touched nets again.
+We therefore give the routed database three more rounds of repair before
+the GDS. Each round works on parasitics extracted as sign-off extracts them,
+from one extraction with the capacitance scaled by 1.12, 1 and 0.88 for the
+slow, typical and fast corners. Each keeps 0.03 ns of hold and 0.02 ns of
+setup margin, places only the new cells and routes the touched nets again.
 
 - The first round repairs capacitance and slew on the data nets. It also
-  buffers each group of clock loads more than 400 um from their driver,
-  because the sparse always-on registers leave leaf nets of up to 2 mm.
+  buffers each group of clock loads more than 250 um from their driver,
+  because the sparse always-on registers leave leaf nets of up to 2 mm. Each
+  of these buffers is the smallest that drives its group's estimated load
+  within 0.13 ns of slew at the slow corner.
 - The second round repairs the hold that the clock buffers of the first round
-  moved.
+  moved. Where the first round's extraction shows a setup miss, it repairs
+  setup first (R31 left -0.055 ns without it).
+- The third round resizes the buffers of heavy nets in place and puts a
+  delay cell in front of each endpoint still inside the hold margin.
 
 Each mode and corner is then timed in a separate session.
 

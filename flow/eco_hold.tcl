@@ -327,6 +327,23 @@ if { $::env(SRX_ECO_ROUND) == 1 } {
   log_cmd repair_design -cap_margin 10 -slew_margin 10
 }
 
+# The second round also repairs setup where the first round's extraction
+# misses it. Only hold was repaired in the ECO before, and in R31 the first
+# round left the slow corner at -0.048 ns (a hold cell of the tree step
+# driving 115 fF from the detector's win_valid into the slot loop), which the
+# next two rounds carried to the GDS.
+if { $::env(SRX_ECO_ROUND) == 2 } {
+  set worst_setup 1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set worst_setup [expr { min($worst_setup, [get_property $path slack]) }]
+  }
+  if { $worst_setup < 0 } {
+    # The resizer needs the wire RC to weigh a new buffer.
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    log_cmd repair_timing -setup -setup_margin $::env(SRX_ECO_SETUP_MARGIN) -verbose
+  }
+}
+
 # The last round leaves repair_timing out. In R24 its third round put one
 # delay cell on another path and then judged the worst path mended by 0.06 ns,
 # which the extraction after it did not show: the path was unchanged.
