@@ -356,6 +356,17 @@ Runs
      - 0.668
      - 44,055
      - clock sizing through sign-off
+   * - R31
+     - 3957533 (sign-off at 9dbf4cd)
+     - flow from a clean clone of 6c6288b, brought to 3957533 before the ECO; whole sign-off run
+     - -0.055 (func, slow)
+     - -0.300
+     - +0.030 (func and shift, fast)
+     - 0
+     - 0 (main rules and density); LVS clean
+     - 0.671
+     - 44,316
+     - always-on branch, memory gates, sized ECO buffers
    * - R32
      - 6c6288b and 4236866
      - probes at the tree (placement parasitics)
@@ -369,7 +380,7 @@ Runs
      - clock power probes
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
-R24, R28 to R30 (extracted parasitics, one corner a session), the hold ECO's own timing
+R24, R28 to R31 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
 and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
@@ -377,7 +388,7 @@ this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R30's database, with the design, bench, size, placement, slack, power,
-routing and constraint groups, before R30's sign-off run. R18 failed that
+R31's database, with the design, bench, size, placement, slack, power,
+routing and constraint groups, before R31's sign-off run. R18 failed that
 check because the file, then written from R13's database, lacked eight
 figures that the sign-off command now records.

@@ -98,6 +98,12 @@ no overflow. Weighted by the kit's capacitance per micron (0.169, 0.183,
 0.166 and 0.086 fF), the total is the same, because Metal4 costs as much as
 Metal2 and the longer guides eat what Metal5 saves. It was not taken.
 
+After R31's sign-off, P4's placement was taken through the tree once more
+with the always-on branch raised to the median however little it lags
+(P5). The branch's mean already lay above the median, since the host
+registers behind it arrive late, so no chain went in and the tree came out
+as P4's (1,294 hold buffers at six threads). The change was not kept.
+
 What was not checked
 --------------------
 

@@ -18,69 +18,86 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The last whole run, R28
-(`runs/r28_make_signoff.rst`), built the chip from a clean checkout of
-d7b7310 with `make signoff`, and sign-off judged it at c40d4d6, which only
-adds the record of its figures and drops the pending rows of R24's hold and
-electrical misses: **SIGNOFF
-OPEN**, 29 checks passed, with DRC (the kit's main rules and density) and LVS
-clean on the finished GDS with seal ring and fill, timing met at every corner
-in both modes and no electrical miss. The hand-off in `build/handoff/` is
-complete for R28. What is open:
+The design is **not signed off**. Two whole runs ended in this round of
+work, each from a clean clone through the finished GDS with seal ring and
+fill and the whole sign-off run:
 
+- R30 (`runs/r30_clock_sizing_signoff.rst`) built ecd1e9f, the flow with
+  every clock-tree buffer sized to its load: **SIGNOFF OPEN**, 29 checks
+  passed, DRC (the kit's main rules and density) and LVS clean, timing met at
+  every corner in both modes and no electrical miss. The locked power ratio
+  is 47.8%. The hand-off of R30 is complete.
+- R31 (`runs/r31_clock_gates_signoff.rst`) built 3957533, which puts the
+  always-on registers on a clock branch of their own so that the balance
+  needs no delay chains, gives each memory a clock gate that opens only for
+  its accesses and sizes the ECO's clock buffers: **SIGNOFF FAIL** on one
+  setup path (-0.055 ns at the slow corner) and on the port skew of the slot
+  loop's port registers (0.73 ns against 0.5 ns). DRC and LVS are clean and
+  every other check passes. The locked power ratio comes down to 46.0% and
+  standard-cell power at full load by 3%.
+
+What is open at the head of main, each in `signoff/pending`:
+
+- R31's setup and port skew misses. Both come from the always-on branch,
+  which the balance left alone on placement parasitics and which ended 0.7 ns
+  ahead of the datapath once routed. The ECO's second round now repairs setup
+  where its first extraction misses it (on R31's first-round database: +0.292
+  ns at slow), but no whole run has taken that change yet, and the port skew
+  needs a balance that judges the tree on parasitics closer to the routed
+  ones. Raising the always-on branch to the median was tried at the tree on
+  the head of main and found nothing to raise, because the host registers
+  behind that branch now arrive late and pull its mean above the median.
+- The locked power ratio, 46.0% against 45%, a project check. The part of
+  the power that does not scale with the lanes is 5.61 mW in R31, 0.35 mW
+  above what 45% allows. Since R31 the host-interface registers sit behind
+  one clock gate, which took the share at the tree from 42.8% to 42.2%
+  (`runs/r32_clock_power_probes.rst`); it has not been routed yet.
 - The routing top-layer item, under a `tool:` row, because the check counts
   the port pins on the bond pads. `scripts/check_route_layers.py` finds no
   signal wire off Metal1 to Metal5.
-- The locked power ratio, 47.8% against 45%, a project check. The part of the
-  power that does not scale with the lanes is 7.08 mW, 1.18 mW above what 45%
-  allows, and 3.14 mW of it is the clock trees ahead of the lane gates
-  (`signoff/pending`).
 - The kit's extra DRC rules, which sign-off leaves out above 10,000 cells at
   a release and, by this project's configuration, on every run: two of their
   decks had not ended after 4 h 20 min on R24.
 
-Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`). Its release run
-gave SIGNOFF FAIL on a fast-corner hold path and three buffers over their
-electrical limits, which the ECO's changed last round closes in R28.
-Since R28 the flow sizes every clock-tree buffer to its load (R29,
-`runs/r29_clock_sizing.rst`, a probe from R28's placement through the ECO):
-11% less standard-cell power at full load, the same locked share, and
-sign-off's clocks, electrical and slack groups pass on it. No whole sign-off
-run has taken that change yet.
+Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`, which holds its
+figures). Its release run gave SIGNOFF FAIL on a fast-corner hold path and
+three buffers over their electrical limits, which the ECO's changed last
+round closed in R28 and R30.
 
-The figures below are R28's unless the Run column says otherwise.
+The figures below are R31's, with R30's where R31 misses or where they
+differ by design.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R28 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.352 ns (R29, clock buffers sized: +0.312 ns) | R28 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.68, +3.11; +2.70, +3.76, +3.77 ns | R28 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.134, +0.058, +0.034 ns | R28 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.34 and 0.75 ns | R28 |
-| Clock slew at typical | 150 ps | 93.8 ps (R29: 98.9 ps) | R28 |
-| Capacitance and slew against the cells' limits | none over | none over, every corner | R28 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R28 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R28 |
-| Core utilization | 52% | 53.4% after placement | R28 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R31 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | **-0.055 ns** (R30: +0.566 ns) | R31 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.05, +3.41; +2.89, +3.84, +3.81 ns | R31 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.135, +0.076, +0.030 ns | R31 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | **0.73** and 0.73 ns (R30: 0.40 and 0.67 ns) | R31 |
+| Clock slew at typical | 150 ps | 99.6 ps | R31 |
+| Capacitance and slew against the cells' limits | none over | none over, every corner | R31 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R31 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R31 |
+| Core utilization | 52% | 53.4% after placement | R31 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% | R28 |
-| Cells | about 32,000 planned | 34,261 after synthesis, 44,000 routed | R28 |
-| Idle standard-cell power against full load | at most 15% | 12.3% (2.88 of 23.30 mW; R29: 13.2%, 2.73 of 20.73 mW) | R28 |
-| Locked standard-cell power against full load | at most 45% | **47.8%** (11.13 of 23.30 mW; R29: 47.9%, 9.93 of 20.73 mW) | R28 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.15% on VDD (1.77 mV), 0.12% on VSS (1.44 mV) | R28 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.35 to 5.00 ns for the middle 98% | R28 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R28 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R28 |
-| Equivalence of the final netlist with the synthesised one | every register and output | 4,887 registers, 9 outputs, 1,622 macro inputs | R28 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | 273 pins of 3 exceptions | R28 |
-| Detailed route | no violation | 0 violations, no antenna violation | R28 |
-| LVS | clean | clean, 361,574 instances and 44,072 nets | R28 |
-| DRC with density, on the finished GDS | clean | clean over the kit's 591 main rules and density; extra rules not run | R28 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | R28 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | R28 |
+| Flops behind clock gates | at least 85% | 97.5% | R31 |
+| Cells | about 32,000 planned | 34,274 after synthesis, 44,316 routed | R31 |
+| Idle standard-cell power against full load | at most 15% | 10.1% (R30: 13.1%) | R31 |
+| Locked standard-cell power against full load | at most 45% | **46.0%** (9.23 of 20.08 mW; R30: 47.8%, 9.92 of 20.77 mW) | R31 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.13% on VDD (1.54 mV), 0.11% on VSS (1.31 mV) | R31 |
+| Clock arrival of clk_core registers, slow corner | no bar | 3.87 to 5.32 ns for the middle 98% | R31 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R31 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R31 |
+| Equivalence of the final netlist with the synthesised one | every register and output | passes | R31 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R31 |
+| Detailed route | no violation | 0 violations, no antenna violation | R31 |
+| LVS | clean | clean, 366,074 instances and 44,336 nets | R31 |
+| DRC with density, on the finished GDS | clean | clean over the kit's 591 main rules and density; extra rules not run | R31 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | R31 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | R31 |
 
 The run table and the records are in `runs/`, the per-unit power table of
-R28 in `runs/power_breakdown.rst`.
+R28 in `runs/power_breakdown.rst`. The layout picture is R31's.
 
 ## Building and testing
 
@@ -112,10 +129,10 @@ clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check, the
 datapath clock stop (`make clock-stop`) and the proof of the shift-mode hold
 exceptions (`make shift-exceptions`). Once the sign-off run has ended, `make
-handoff-reports` adds its reports to the hand-off. The flow takes about three
-hours on eight threads (R28: 3 h 07 min, of which the three ECO rounds take 94
-min, mostly in whole detailed-route passes), and the sign-off run 45 min
-(R28). The configuration leaves out the kit's extra DRC rules, as the release
+handoff-reports` adds its reports to the hand-off. The flow takes two and a
+half to three hours on eight threads (R31: 2 h 36 min, of which the three ECO
+rounds take 75 min, mostly in whole detailed-route passes), and the sign-off
+run 45 to 52 min (R28, R31). The configuration leaves out the kit's extra DRC rules, as the release
 bars do above 10,000 cells, because two of their decks run on one core each
 and had not ended after 4 h 20 min (R24).
 
