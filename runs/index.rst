@@ -369,11 +369,11 @@ Runs
      - always-on branch, memory gates, sized ECO buffers
    * - R32
      - 6c6288b and 4236866
-     - probes at the tree (placement parasitics)
-     - +0.08 to +0.01 after the tree
+     - probes at the tree (placement parasitics); P4 also routed, before the ECO
+     - +0.318 (P4 routed, func, slow)
      - not timed
-     - +0.05 after the tree
-     - not routed
+     - +0.012 (P4 routed, func, fast)
+     - 0 (P4)
      - not run
      - not counted
      - not counted

@@ -104,9 +104,54 @@ with the always-on branch raised to the median however little it lags
 registers behind it arrive late, so no chain went in and the tree came out
 as P4's (1,294 hold buffers at six threads). The change was not kept.
 
+P4 routed
+---------
+
+P4 was then taken through global and detailed route (four threads, with
+R31 beside it), extracted as the ECO extracts and timed one corner a session
+before any ECO round::
+
+    ECO timing func slow: setup +0.318 ns (0 at 0 or below), hold +0.139 ns (0 at 0 or below), 0 routed nets without parasitics
+    ECO timing func fast: setup +3.583 ns (0 at 0 or below), hold +0.012 ns (0 at 0 or below), 0 routed nets without parasitics
+
+R31 read +0.098 ns and -0.012 ns at the same point. The power-ratio check on
+that extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before the ECO
+     - Full load (mW)
+     - Locked (mW)
+     - Idle (mW)
+     - Locked share
+     - Idle share
+   * - R30 (ecd1e9f)
+     - 20.316
+     - 9.493
+     - 2.394
+     - 46.7%
+     - 11.8%
+   * - R31 (3957533)
+     - 19.917
+     - 9.061
+     - 1.911
+     - 45.5%
+     - 9.6%
+   * - P4 (4236866)
+     - 19.797
+     - 8.839
+     - 1.708
+     - 44.6%
+     - 8.6%
+
+In R31 the ECO then added 0.16 mW at full load and 0.17 mW in locked
+tracking. The same on P4 would end at about 45.1%, so the host gate alone
+does not settle the bar.
+
 What was not checked
 --------------------
 
-None of the probes was routed. P2's design is R31, a whole run from a clean
-clone; P4's is not yet routed, so its hold and setup at the extraction, the
-ECO's work on the late host branch and its routed power are open.
+P2's design is R31, a whole run from a clean clone. P4 has not had the ECO,
+the finished GDS or a sign-off run, so its final timing and power and its
+DRC and LVS are open. P1, P3 and P5 were not routed.

@@ -50,8 +50,10 @@ What is open at the head of main, each in `signoff/pending`:
 - The locked power ratio, 46.0% against 45%, a project check. The part of
   the power that does not scale with the lanes is 5.61 mW in R31, 0.35 mW
   above what 45% allows. Since R31 the host-interface registers sit behind
-  one clock gate, which took the share at the tree from 42.8% to 42.2%
-  (`runs/r32_clock_power_probes.rst`); it has not been routed yet.
+  one clock gate. A probe of that head routed, before the ECO, reads 44.6%
+  against R31's 45.5% at the same point (`runs/r32_clock_power_probes.rst`);
+  with R31's ECO on top that comes to about 45.1%, and no whole run has
+  taken it yet.
 - The routing top-layer item, under a `tool:` row, because the check counts
   the port pins on the bond pads. `scripts/check_route_layers.py` finds no
   signal wire off Metal1 to Metal5.
