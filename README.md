@@ -36,7 +36,8 @@ fill and the whole sign-off run:
   every other check passes. The locked power ratio comes down to 46.0% and
   standard-cell power at full load by 3%.
 
-What is open at the head of main, each in `signoff/pending`:
+What is open at the head of main (the first three items are rows of
+`signoff/pending`):
 
 - R31's setup and port skew misses. Both come from the always-on branch,
   which the balance left alone on placement parasitics and which ended 0.7 ns
