@@ -43,8 +43,16 @@ set_output_delay -clock $conv_clock -max 6.9 [get_ports {afe_run afe_gain[*]}]
 set_output_delay -clock $conv_clock -min 0.0 [get_ports {afe_run afe_gain[*]}]
 
 # SPI INTERFACE
-set_input_delay -clock clk_spi -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# A mode 0 host changes spi_mosi on the falling edge of spi_sclk, so its 40 ns
+# count from that edge and leave 10 ns before the rising edge that samples it.
+# spi_cs_n falls half a period or more before the first rising edge, on the
+# same grid, and is timed the same way. Its release is then also checked
+# against a falling edge at the same instant, which the idle clock never makes;
+# the flow repairs that removal check like hold rather than waiving it.
+set_input_delay -clock clk_spi -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# spi_miso is launched on the falling edge, and the host samples it on the
+# next rising edge, which the output delay counts to.
 set_output_delay -clock clk_spi -max 36.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 

@@ -176,9 +176,9 @@ input and 10 pF on each output. Delays below are at the pins.
      - output delay 0 to 6.9 ns
      - they change after the edge and are settled 6.9 ns before the next one. The AFE needs a setup time of 6.9 ns or less and a hold time of 0 ns or less
    * - ``spi_mosi``, ``spi_cs_n``
-     - rising edge of ``spi_sclk``
+     - falling edge of ``spi_sclk``
      - input delay 0 to 40 ns
-     - the host changes them no earlier than the edge and has them settled 40 ns after it
+     - the host changes them no earlier than the falling edge and has them settled 40 ns after it, 10 ns before the rising edge that samples them at 10 MHz
    * - ``spi_miso``
      - rising edge of ``spi_sclk``
      - output delay 0 to 36 ns
@@ -218,9 +218,11 @@ Setup and hold are met at all three corners in both modes (R28: setup
 The records give only the worst path of each mode and corner, and the slack
 left at the AFE and SPI pins is not recorded.
 
-Note that a mode 0 host changes ``spi_mosi`` on the falling edge, which at
-10 MHz is 50 ns after the rising edge. That is later than the 40 ns that the
-constraints assume, and the case has not been timed.
+A mode 0 host changes ``spi_mosi`` on the falling edge, so the constraints
+count its 40 ns from that edge, and ``spi_cs_n`` from the same edge, since it
+falls on the half-period grid before the first rising edge. ``spi_miso`` is
+launched on the falling edge and timed to the next rising edge
+(runs/r34_spi_mode0.rst has the three paths at the slow corner).
 
 Reset
 -----
@@ -486,8 +488,7 @@ Open items
 - Locked power is above its limit (see "Power and IR drop").
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
-  ``rst_n`` pulse are not specified. The ``spi_mosi`` timing of a mode 0 host
-  is not covered by the constraints.
+  ``rst_n`` pulse are not specified.
 - Several outcomes that the interface document gives under "Where requests
   meet" are read from the RTL and not exercised by any bench run. Among them
   are a W1C write and an event in one cycle, an ``ERRORS`` write and a

@@ -487,6 +487,26 @@ hypothesis gates. The builder also makes almost every buffer a
 The memory clocks stay early, as the read path needs, and so does the clk_half
 divider, whose output is the forwarded clock.
 
+The tree is built to a clk_core latency of about 4.6 ns at the slow corner,
+the median arrival of its registers on placement parasitics, with the middle
+98% of the registers inside 1.5 ns. The latency is what the deepest branch
+needs: the pad, the root gate, a hypothesis gate, a group gate and three or
+four buffer levels down to leaves of eight flops across a lane tile. Early
+branches are raised to it and no branch is sped up, because each delay cell
+of the balance switches on every edge that its branch sees. The spread is
+left at that width since its late end is the host branch (up to 6.3 ns), which
+is gated off for all but a few cycles of each host access and report.
+
+The chain heads are the only clk_core registers on a port path in
+functional mode (``scan_in``), and their clock must stay within 0.5 ns of the
+mean arrival of all clk_core registers. That mean lies above the median
+because of the late host branch, and the routed clock moves the always-on
+branch, where the heads sit, by up to 0.7 ns against the datapath (R31). The
+heads are therefore judged on the extraction of the routed database. The
+first two rounds of the hold ECO measure them as the mean is measured
+(midway between early and late, at the slow corner) and put delay cells in
+front of the clock pin of each head that is more than 0.15 ns early.
+
 Resets
 ------
 
@@ -769,13 +789,16 @@ from one extraction with the capacitance scaled by 1.12, 1 and 0.88 for the
 slow, typical and fast corners. Each keeps 0.03 ns of hold and 0.02 ns of
 setup margin, places only the new cells and routes the touched nets again.
 
-- The first round repairs capacitance and slew on the data nets. It also
+- The first round brings the chain heads' clock to the mean clk_core arrival
+  (section "Clock balance"). It repairs capacitance and slew on the data
+  nets. It also
   buffers each group of clock loads more than 250 um from their driver,
   because the sparse always-on registers leave leaf nets of up to 2 mm. Each
   of these buffers is the smallest that drives its group's estimated load
   within 0.13 ns of slew at the slow corner.
-- The second round repairs the hold that the clock buffers of the first round
-  moved. Where the first round's extraction shows a setup miss, it repairs
+- The second round corrects the chain heads' clock again on the first
+  round's extraction and repairs the hold that the clock buffers of the first
+  round moved. Where the first round's extraction shows a setup miss, it repairs
   setup first (R31 left -0.055 ns without it).
 - The third round resizes the buffers of heavy nets in place and puts a
   delay cell in front of each endpoint still inside the hold margin.

@@ -439,17 +439,14 @@ given in the interface document and checked in ``resets``, ``modes`` and
 ``bist``. A receiver FIFO overflow is made with op 0x08 in ``windows``, next to
 the bench's own check at twice the word rate in ``frame_errors``.
 
-Three weaknesses were found by reading the RTL and the constraints, and no run
-shows any of them:
+Two weaknesses were found by reading the RTL and the constraints, and no run
+shows either of them:
 
 - The RTL uses ``WINDOW`` as it stands and does not sample it when the tip
   window opens, as the plan first said. The model refuses a ``WINDOW`` write
   inside a burst, so no run makes one. The plan and the interface document now
   give the RTL's behaviour, and the host writes ``WINDOW`` while RUN is low or
   between bursts.
-- The SPI input delay lets ``spi_mosi`` settle within 40 ns of the rising SCLK
-  edge. A mode 0 host may change MOSI on the falling edge, 50 ns after the
-  rising one at 10 MHz, and that case is not timed.
 - Many outcomes under "Where requests meet" in the interface document are read
   from the RTL and not exercised by a run. The integration notes list them
   under "Open items".

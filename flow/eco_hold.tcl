@@ -9,6 +9,7 @@ read_db $::env(SRX_ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SRX_SDC_FILE)
 set_propagated_clock [all_clocks]
+set ::sta_recovery_removal_checks_enabled 1
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -65,6 +66,94 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# PORT REGISTERS
+# The chain heads take scan_in, the only input timed against clk_core in
+# functional mode, so sign-off holds their clock within 0.5 ns of the mean
+# arrival of all clk_core registers. The tree step judges them on placement
+# parasitics, and in R31 they came 0.73 ns early on the extraction, behind the
+# always-on branch. The first two rounds therefore measure them here, as
+# sign-off does (midway between early and late, at the slow corner), and the
+# heads on each clock net, when more than 0.15 ns early, get a chain of delay
+# cells in front of their clock pins.
+# The second round corrects what the first round's estimate of its own cells
+# missed. A late head is only reported, because nothing here speeds a clock.
+source /opt/signoff/sdc.tcl
+set port_least 0.15
+set port_cells 0
+if { $::env(SRX_ECO_ROUND) < 3 } {
+  lassign [::clock_arrival::measure clk_core] clock_name clock_pins clock_means
+  if { ![dict exists $clock_means slow] } {
+    utl::error FLW 969 "No mean clk_core arrival at the slow corner."
+  }
+  set port_target [dict get $clock_means slow]
+  set heads {}
+  foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay max \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set head [get_cells -of_objects [get_property $path endpoint]]
+    set clock_pin [get_pins -quiet "[get_full_name $head]/CLK"]
+    if { [llength $clock_pin] != 1 } {
+      continue
+    }
+    set clocks [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    if { [dict exists $clocks clk_core slow] } {
+      lappend heads [get_full_name $clock_pin]
+    }
+  }
+  if { [llength $heads] == 0 } {
+    utl::error FLW 968 "No clk_core register takes scan_in."
+  }
+  # The path iterator reads stale arrivals until timing is updated.
+  proc head_latency { pins } {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach pin $pins {
+      set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]
+      set total [expr { $total + [dict get $corners slow] }]
+    }
+    return [expr { $total / [llength $pins] }]
+  }
+
+  # Heads on one clock net share one chain, placed at the first of them.
+  set head_nets [dict create]
+  foreach pin_name [lsort -unique $heads] {
+    set pin [get_pins $pin_name]
+    dict lappend head_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net_name pins} $head_nets {
+    set head_start [head_latency $pins]
+    set latency $head_start
+    set chain 0
+    while { $chain < 6 } {
+      set remaining [sta::time_sta_ui [expr { $port_target - $latency }]]
+      set cell ""
+      foreach {candidate delay} {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.08} {
+        if { $remaining >= $delay + $port_least / 2 || ($candidate eq "sg13g2_buf_2" && $remaining > $port_least) } {
+          set cell $candidate
+          break
+        }
+      }
+      if { $cell eq "" } {
+        break
+      }
+      set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_port_clock$port_cells -net_name eco_port_clock_net$port_cells
+      incr port_cells
+      incr chain
+      set latency [head_latency $pins]
+    }
+    utl::report [format "Port registers on %s (%d): clock %.3f to %.3f ns against a mean of %.3f ns, %d cells" \
+      $net_name [llength $pins] [sta::time_sta_ui $head_start] [sta::time_sta_ui $latency] \
+      [sta::time_sta_ui $port_target] $chain]
+    if { [sta::time_sta_ui [expr { $latency - $port_target }]] > 0.3 } {
+      utl::warn FLW 967 "Port registers on $net_name arrive over 0.3 ns after the mean clk_core arrival."
+    }
+  }
+}
+utl::report "Delay cells on port register clocks: $port_cells"
 # LONG CLOCK NETS
 # Leaf nets whose loads lie on both sides of the noise map detour around it,
 # up to four times their span (R17: 1,052 um of wire for loads 260 um apart),

@@ -80,6 +80,16 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 4 >> $report
 
+# SPI PINS
+# The mode 0 budgets run from the falling edge of spi_sclk, so the report
+# shows each SPI path with its launch and capture edges.
+if { $mode eq "func" } {
+  foreach {from to} {spi_mosi {} spi_cs_n {} {} spi_miso} {
+    set ends [expr { $from ne "" ? [list -from [get_ports $from]] : [list -to [get_ports $to]] }]
+    report_checks {*}$ends -path_delay min_max -format full_clock_expanded -digits 4 >> $report
+  }
+}
+
 lassign [dict get $result setup] setup setup_failing
 lassign [dict get $result hold] hold hold_failing
 set summary [format "ECO timing %s %s: setup %+.3f ns (%d at 0 or below), hold %+.3f ns (%d at 0 or below), %d routed nets without parasitics" \

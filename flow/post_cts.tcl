@@ -80,6 +80,9 @@ foreach port {afe_run afe_gain[0] afe_gain[1] afe_gain[2]} {
 }
 
 # TIMING REPAIR
+# Recovery and removal are repaired with setup and hold, since sign-off
+# checks them too (the release of spi_cs_n into the falling-edge SPI registers).
+set ::sta_recovery_removal_checks_enabled 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose
