@@ -488,14 +488,20 @@ The memory clocks stay early, as the read path needs, and so does the clk_half
 divider, whose output is the forwarded clock.
 
 The tree is built to a clk_core latency of about 4.6 ns at the slow corner,
-the median arrival of its registers on placement parasitics, with the middle
-98% of the registers inside 1.5 ns. The latency is what the deepest branch
-needs: the pad, the root gate, a hypothesis gate, a group gate and three or
-four buffer levels down to leaves of eight flops across a lane tile. Early
-branches are raised to it and no branch is sped up, because each delay cell
-of the balance switches on every edge that its branch sees. The spread is
-left at that width since its late end is the host branch (up to 6.3 ns), which
-is gated off for all but a few cycles of each host access and report.
+the median arrival of its registers on placement parasitics. That is what the
+deepest branch needs: the pad, the root gate, a hypothesis gate, a group gate
+and three or four buffer levels down to leaves of eight flops across a lane
+tile. Early branches are raised to it and no branch is sped up, because each
+delay cell of the balance switches on every edge that its branch sees.
+
+At the tree the balance sees every branch within 0.25 ns of that median. Once
+routed, the spread is wider (R33, slow corner, 98% of the registers inside
+2.2 ns). The always-on branch and its group gates arrive at about 3.8 ns and
+the 904 registers behind the host gate at about 5.3 ns. We accept that
+spread. Raising the always-on branch by 1.3 ns would take delay chains that
+switch in idle too, and the host branch is gated off for all but a few cycles
+of each host access, so the 636 hold cells in front of it cost area rather
+than power.
 
 The chain heads are the only clk_core registers on a port path in
 functional mode (``scan_in``), and their clock must stay within 0.5 ns of the
