@@ -365,6 +365,86 @@ foreach net [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getNets] : {} }] {
 }
 utl::report "Buffers on heavy data nets: $data_buffers"
 
+# MEMORY PINS
+# The memories' Liberty gives their outputs a 64 fF limit and their inputs a
+# 0.5952 ns slew limit at the slow corner, which repair_design judges on
+# estimates only. In R34 a profile memory output drove 83 fF of routed wire to
+# a capture cell 225 um away, and one address pin saw 0.597 ns. An output over
+# 80% of its limit on the extraction gets a buffer at the pin for all its
+# loads, and an input over 90% gets one at the pin in front of it.
+set macro_limits [dict create]
+foreach lib_file $::env(SLOW_LIB_FILES) {
+  if { [string match *stdcell* $lib_file] || [string match *_io_* $lib_file] } {
+    continue
+  }
+  set stream [open $lib_file]
+  set cell ""
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line all name] } {
+      set cell $name
+      dict set macro_limits $cell [dict create cap 1e9 slew 1e9]
+    } elseif { $cell ne "" && [regexp {^\s*max_capacitance\s*:\s*"?([0-9.]+)} $line all limit] } {
+      dict set macro_limits $cell cap [expr { min($limit, [dict get $macro_limits $cell cap]) }]
+    } elseif { $cell ne "" && [regexp {^\s*max_transition\s*:\s*"?([0-9.]+)} $line all limit] } {
+      dict set macro_limits $cell slew [expr { min($limit, [dict get $macro_limits $cell slew]) }]
+    }
+  }
+  close $stream
+}
+set macro_buffers 0
+foreach inst [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getInsts] : {} }] {
+  set master [[$inst getMaster] getName]
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { ![dict exists $macro_limits $master] } {
+    utl::error FLW 966 "No Liberty limits for the memory $master in SLOW_LIB_FILES."
+  }
+  set cap_limit [dict get $macro_limits $master cap]
+  set slew_limit [dict get $macro_limits $master slew]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin [iterm_pin $iterm]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if { [$iterm isOutputSignal] } {
+      set loads [lmap load [load_iterms $net] { iterm_pin $load }]
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+      set listing [sta::redirect_string_end]
+      if { ![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $listing all low dash high] } {
+        utl::error FLW 965 "No capacitance for net [$net getName] in:\n$listing"
+      }
+      set cap [expr { $high eq "" ? $low : $high }]
+      if { $cap <= 0.8 * $cap_limit } {
+        continue
+      }
+      utl::report [format "Memory output %s: %.0f fF against %.0f fF, buffered" [get_full_name $pin] \
+        [expr { $cap * 1000 }] [expr { $cap_limit * 1000 }]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name eco_memory_buffer$macro_buffers -net_name eco_memory_net$macro_buffers
+      incr macro_buffers
+    } elseif { [$iterm isInputSignal] } {
+      set slew [get_property $pin slew_max]
+      if { ![string is double -strict $slew] || $slew <= 0.9 * $slew_limit } {
+        continue
+      }
+      utl::report [format "Memory input %s: slew %.3f ns against %.3f ns, buffered" [get_full_name $pin] \
+        $slew $slew_limit]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+        -buffer_name eco_memory_buffer$macro_buffers -net_name eco_memory_net$macro_buffers
+      incr macro_buffers
+    }
+  }
+}
+utl::report "Buffers at memory pins: $macro_buffers"
+
 # HEAVY BUFFER NETS
 # The first round's repair_design places buffers from estimates, and three of
 # its sg13g2_buf_1 later drove 315 to 401 fF of routed wire against 300 fF
