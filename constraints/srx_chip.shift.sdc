@@ -48,7 +48,5 @@ set_output_delay -clock clk_core -clock_fall -min 0.0 [get_ports spi_miso]
 set_false_path -hold -to [get_pins {u_core.*.stage1*/D}]
 # The SPI request registers take address, data and direction from the SPI side.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_pins {u_core.u_spi.req_*/D}]
-# spi_mosi reaches the D pins of the SPI shift and hold registers. Functional mode times it from the falling edge, so the flow puts no hold delay on it, and in shift the SPI flops take SCD. The pins are those of its flops only, as for the receiver below.
-set_false_path -hold -to [get_pins {u_core.u_spi.*$_*_/D}]
 # The receiver's read side takes FIFO words from the clk_afe side. The D pins are those of its flops only, so that a lockup latch on a chain stays timed.
 set_false_path -hold -from [get_clocks clk_afe] -to [get_pins {u_core.u_afe_rx.*$_*_/D u_core.u_afe_rx.*/GATE}]

@@ -9,7 +9,11 @@ writing it. They worked concrete cases through it in these areas:
 - clocks and power
 - hazards of the design itself
 
-Each fault below was shown with a failing case and fixed in the plan. We give
+Each fault below was shown with a failing case and fixed in the plan.
+Rows 27 to 38 come from a second review of the clock and power sections,
+after the always-on branch, the memory gates, the host gate and the ECO's
+clock step were added. Of these, only row 29 is a fault of the design, and
+it is not fixed in release 1.1. We give
 for each the fix and the test or run that covers it. Run numbers (R06, R13)
 refer to the run records.
 
@@ -205,3 +209,63 @@ in the text.
      - low
      - The plan states that the corner arrangement holds exactly four lane memories.
      - none needed
+   * - 27
+     - AFE_RESET or AFE_RUN low resets the write pointer of the receiver FIFO in mid-traffic with RUN at 1. The read side keeps its pointer, sees a torn write pointer and pops stale words into the open window.
+     - high
+     - No change. A reset of the write side also holds the read side, whose pointer clears and which pops nothing until both sides are out of reset and the write side has seen the read side's release. The receiver then discards words up to the next marker, and the burst that the reset hits is flagged invalid (row 17).
+     - bench ``resets`` (AFE_RESET in a ring window) and ``afe_stopped`` (AFE_RUN cleared with RUN set, in traffic), reports against the model
+   * - 28
+     - Clearing RUN in mid-pass stops the datapath clock at once. The detector pass freezes and ends as a false report when RUN is set again, and the burst timer misses the edge that clears it.
+     - high
+     - No change. RUN is not a term of the root gate enable, which holds the gate open while the receiver is active, a burst is open, the detector is busy, BIST runs or the noise map is not yet valid. A pass in progress therefore finishes, as the interface document says (section "Where requests meet"), and the slot loop sits on the ungated clk_core branch and clears the timer on the next edge. The plan (section "Gating") now lists the terms of the root gate enable.
+     - bench ``idle`` and ``windows`` (RUN cleared and set again, burst timer restarting from zero). A clear inside a detector pass is read from the RTL.
+   * - 29
+     - A transfer that starts while ``rst_n`` is low is decoded from the first SCLK edge after ``rst_n`` rises. A read of CTRL whose first edge comes in reset becomes a write of 0 to HYP_ENABLE.
+     - medium
+     - Not fixed in release 1.1. The fix is a flag in the SPI target, cleared while ``rst_n`` is low and set by the falling edge of ``spi_cs_n``, that also holds the shift logic in reset, so that a transfer begun before ``rst_n`` rises is ignored to its end with ``spi_miso`` low. Test mode forces the flag. Until then the host must not start a transfer while ``rst_n`` is low.
+     - none. It was shown on copies of the SPI target in a separate simulation, and the bench, which is locked, has no such case. Listed as a known weakness in the verification document (section "Mutants")
+   * - 30
+     - Registers behind the clk_afe write-side, root and hypothesis gates are reset synchronously and keep their power-up values, because those gates are shut through reset. A valid bit left at 1 gives a phantom push or memory write when RUN rises.
+     - medium
+     - No change. Every control register behind a gate has an asynchronous reset, and only data registers that load on an enable have none. The host gate opens in reset only because the bench holds ``rst_n`` low from time zero, where an asynchronous reset sees no falling edge in simulation.
+     - four-state reset check (R21, R31), and all twelve bench runs, which leave reset with RUN and AFE_RUN low and then set them
+   * - 31
+     - The BIST group gate loads only while BIST runs. The run flag cannot be set, and the compare, DONE and FAIL miss the last read, so a stuck bit in the last word passes.
+     - medium
+     - No change. The sequencer is on the ungated clk_core branch, and its inferred gates also load on the start request. Busy stays high for three drain cycles after the last access, which covers the read latency and the compare, and DONE and FAIL load in a separate register as busy falls. The memory, root and hypothesis gates stay open while busy is high.
+     - bench ``bist`` (starts from the pin and the register, the run length to the cycle, a run in test mode that must fail all memories) and the gate-level ``bist`` run of R21 and R24
+   * - 32
+     - BIST started during a search burst shares the memories with the lanes and the detector and leaves the noise map at the last march background. All electrodes then exceed their floors, and false reports follow until the map is learned again.
+     - medium
+     - No change. BIST owns all memories while it runs. Bursts that overlap it are flagged invalid and have no winner, and the noise map is written from NOISE_INIT when BIST ends, with winner select held until NOISE_VALID (row 16, and the interface document, section "Where requests meet"). The datasheet rule on accesses next to a BIST_EN change remains a known weakness (row 23).
+     - bench ``bist`` (BIST from the register inside a tip window, and BIST between bursts followed by the NOISE_INIT check)
+   * - 33
+     - The named clock gates have no test enable. In shift their enables come from flops that are shifting, and the flops of the register file, report FIFO, receiver and datapath lose shift edges.
+     - medium
+     - No change. The root, hypothesis, host, memory and receiver gates take ``test_mode`` on the test enable of their latch-based cell, and the inferred register-group gates take ``scan_en`` since R21. The memory gates are open in test mode and the macros see random accesses in shift, but their read data is forced to zero and their contents are not defined in test mode.
+     - scan shift simulation through the four chains on the final netlist (R21, R24, R31)
+   * - 34
+     - In shift, chain steps from the early always-on registers into the late host registers, and from clk_half into clk_core once the mux bypasses the divider, miss hold. Neither gets a lockup latch, and both hold repairs run in functional mode only.
+     - medium
+     - No change. The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the hold repairs after the tree and in the routed rounds time the scan paths between the clk_core branches with them. Scan stitching takes the clk_half mux for a clock root and puts a lockup latch at each step between clk_half and clk_core. Sign-off times hold in the shift mode at the slow, typical and fast corners.
+     - shift-mode hold on the routed extraction at the fast corner (+0.034 ns in R28, +0.030 ns in R31, and R34) and the scan shift simulation of R31 and R34
+   * - 35
+     - Routing moves the datapath earlier against the always-on branch, and the chain heads land about 0.6 ns after the mean clk_core arrival. The head correction only adds delay and cannot bring a late head back.
+     - medium
+     - No change. On the extraction of R31 the routed always-on branch came 0.7 ns ahead of the datapath, with the heads 0.73 ns early, which is the direction that the correction repairs. A late head is reported by the ECO and judged by the port-skew check of sign-off. The plan (section "Clock balance") now says so.
+     - R31 and R33 (heads 0.73 and 1.28 ns early at the slow corner), and the port-skew check of sign-off at every corner in both modes in R34
+   * - 36
+     - The interrupt register drives ``irq_n`` from the always-on clk_core branch but is left out of the head correction. With an output constraint it fails the port-skew check, and without one the flow fails on an unconstrained endpoint.
+     - low
+     - No change. ``irq_n``, ``bist_done``, ``bist_fail`` and ``scan_out`` are bounded by a maximum delay of one core period that ignores clock latency, with no hold check, because the host and the tester sample them without a clock of the chip. Their registers are not port registers, and the chain heads are the only clk_core registers on a port path.
+     - sign-off of R31 (three port registers on clk_core, all of them chain heads)
+   * - 37
+     - The requirements place seven macros, which means five hypotheses, but the search run enables four. The full load, the IR-drop load and the power ratios then come out one lane short.
+     - medium
+     - No change. The requirements accept four to six hypotheses after trial synthesis, and four came nearer the planned size (plan, section "Size and hypothesis count"). The chip has four lanes and six memories, the search run enables all four, and the full load, the ratios and the IR-drop load are measured on that build.
+     - first synthesis at five and four hypotheses (R01, R02), bench ``workload`` with all four hypotheses enabled, and the power ratios of R31 (3.62 mW for each running lane)
+   * - 38
+     - In locked mode the winner select still reads the frozen slices and memory outputs of the gated lanes. A lane that held a large magnitude from the last search burst wins over LOCK_HYP.
+     - medium
+     - No change. Only hypotheses enabled at the tip window of the burst are eligible in the winner select, and in locked mode that is LOCK_HYP alone (plan, section "Winner select"). The scores of gated lanes are masked, not cleared.
+     - bench ``modes`` (locked on hypothesis 3 after search bursts won by hypothesis 0, reports from hypothesis 3) and ``locked``

@@ -489,6 +489,8 @@ Open items
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
   ``rst_n`` pulse are not specified.
+- An SPI transfer must not start while ``rst_n`` is low. One that runs past
+  the release is decoded with a shifted header (design review, row 29).
 - Several outcomes that the interface document gives under "Where requests
   meet" are read from the RTL and not exercised by any bench run. Among them
   are a W1C write and an event in one cycle, an ``ERRORS`` write and a

@@ -425,6 +425,10 @@ target.
 Gating
 ~~~~~~
 
+The root gate opens while the receiver is active, a burst is open, the
+detector is busy, BIST runs or the noise map is not yet valid. RUN is not one
+of these terms, so a burst and its detector passes finish after RUN falls.
+
 Register groups load only when their value can change. Their inferred gates
 then stay shut in idle and in the quiet parts of a burst.
 
@@ -512,6 +516,9 @@ heads are therefore judged on the extraction of the routed database. The
 first two rounds of the hold ECO measure them as the mean is measured
 (midway between early and late, at the slow corner) and put delay cells in
 front of the clock pin of each head that is more than 0.15 ns early.
+Routing has only moved the heads early so far, so the step adds delay only.
+A head that ends late is reported by the ECO and left to sign-off's
+port-skew check.
 
 Resets
 ------
@@ -797,7 +804,10 @@ setup margin, places only the new cells and routes the touched nets again.
 
 - The first round brings the chain heads' clock to the mean clk_core arrival
   (section "Clock balance"). It repairs capacitance and slew on the data
-  nets. It also
+  nets, and puts a buffer at each memory pin that the extraction shows over
+  80% of its capacitance limit or 90% of its slew limit, since the memories'
+  limits (64 fF, 0.5952 ns) are tighter than the cells' and repair_design sees
+  only estimates there (R34). It also
   buffers each group of clock loads more than 250 um from their driver,
   because the sparse always-on registers leave leaf nets of up to 2 mm. Each
   of these buffers is the smallest that drives its group's estimated load

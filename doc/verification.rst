@@ -439,14 +439,20 @@ given in the interface document and checked in ``resets``, ``modes`` and
 ``bist``. A receiver FIFO overflow is made with op 0x08 in ``windows``, next to
 the bench's own check at twice the word rate in ``frame_errors``.
 
-Two weaknesses were found by reading the RTL and the constraints, and no run
-shows either of them:
+Three weaknesses were found by reading the RTL and the constraints, and no
+bench run shows any of them:
 
 - The RTL uses ``WINDOW`` as it stands and does not sample it when the tip
   window opens, as the plan first said. The model refuses a ``WINDOW`` write
   inside a burst, so no run makes one. The plan and the interface document now
   give the RTL's behaviour, and the host writes ``WINDOW`` while RUN is low or
   between bursts.
+- An SPI transfer that begins while ``rst_n`` is low and runs past its rise
+  is decoded from the first SCLK edge after the release, with a shifted
+  header. A read of CTRL whose first edge came in reset became a write of 0
+  to HYP_ENABLE in a simulation of copies of the SPI target (design review,
+  row 29). The bench has no such case, and the host must not start a
+  transfer while ``rst_n`` is low.
 - Many outcomes under "Where requests meet" in the interface document are read
   from the RTL and not exercised by a run. The integration notes list them
   under "Open items".

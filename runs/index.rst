@@ -378,9 +378,31 @@ Runs
      - not counted
      - not counted
      - clock power probes
+   * - R33
+     - eabae9c
+     - flow from a clean clone on a new machine; sign-off's slack and clocks only
+     - +0.178 (func, slow)
+     - 0
+     - +0.031 (func and shift, fast)
+     - 0
+     - not run
+     - 0.672
+     - 34,281 synthesized
+     - host gate through a whole run
+   * - R34
+     - R34_COMMIT
+     - make signoff from a clean clone; release 1.1
+     - R34_SETUP
+     - 0
+     - R34_HOLD
+     - 0
+     - 0 (main rules and density); LVS clean
+     - R34_AREA
+     - 34,281 synthesized
+     - release 1.1, SPI mode 0
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
-R24, R28 to R31 (extracted parasitics, one corner a session), the hold ECO's own timing
+R24, R28 to R31, R33 and R34 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
 and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
