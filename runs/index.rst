@@ -390,16 +390,16 @@ Runs
      - 34,281 synthesized
      - host gate through a whole run
    * - R34
-     - R34_COMMIT
-     - make signoff from a clean clone; release 1.1
-     - R34_SETUP
+     - d3bcc3b, ECO rebuilt at d6174e7
+     - flow from a clean clone; whole sign-off run on the first database; slack, electrical and clocks on the last
+     - +0.265 (func, slow)
      - 0
-     - R34_HOLD
+     - +0.033 (func and shift, fast)
      - 0
      - 0 (main rules and density); LVS clean
-     - R34_AREA
+     - 0.672
      - 34,281 synthesized
-     - release 1.1, SPI mode 0
+     - chain-head ECO step, SPI mode 0
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
 R24, R28 to R31, R33 and R34 (extracted parasitics, one corner a session), the hold ECO's own timing

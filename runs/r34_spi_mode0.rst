@@ -70,9 +70,15 @@ edge, 36 ns after the pin settles at the latest::
 
 With the inputs timed from the falling edge, the functional repair no longer
 adds hold delay from ``spi_mosi`` to the SPI registers' D pins. In shift mode
-the tester times ``spi_mosi`` against clk_core, and the first R34 flow ended
-with hold at -1.008 ns at slow on four such pins (``data_shift[0]``,
-``header[0]``, ``hold_addr[0]``, ``hold_wdata[0]``). In shift those flops take
-SCD, so the shift constraints now leave the SPI flops' D pins out of hold
-(b40ef5d), and the shift-exception proof deselects all 196 of them on R34's
-netlist.
+the tester times ``spi_mosi`` against clk_core, and R34 ended with hold at
+-1.008 ns at slow on four such pins (``data_shift[0]``, ``header[0]``,
+``hold_addr[0]``, ``hold_wdata[0]``). Those flops take SCD in shift, and a
+hold cut at their D pins (b40ef5d) cleared the misses, but sign-off's
+constrained check then failed the port for being timed for setup alone, so the
+cut was taken out (8abc7a3). The misses stand as pending rows, and the next
+step is hold delay on ``spi_mosi`` that the flow's repair puts in with the
+shift mode's input timing in view.
+
+Sign-off's port check read the falling-edge budgets without complaint (the
+sdc and constrained checks passed on R34's first database), so no ``tool:``
+row was needed.

@@ -18,57 +18,40 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. Two whole runs ended in this round of
-work, each from a clean clone through the finished GDS with seal ring and
-fill and the whole sign-off run:
+The design is **not signed off**, and release 1.1 is not made. This round of
+work took two whole runs on a new, faster machine (the flow in 42 min):
 
-- R30 (`runs/r30_clock_sizing_signoff.rst`) built ecd1e9f, the flow with
-  every clock-tree buffer sized to its load: **SIGNOFF OPEN**, 29 checks
-  passed, DRC (the kit's main rules and density) and LVS clean, timing met at
-  every corner in both modes and no electrical miss. The locked power ratio
-  is 47.8%. The hand-off of R30 is complete.
-- R31 (`runs/r31_clock_gates_signoff.rst`) built 3957533, which puts the
-  always-on registers on a clock branch of their own so that the balance
-  needs no delay chains, gives each memory a clock gate that opens only for
-  its accesses and sizes the ECO's clock buffers: **SIGNOFF FAIL** on one
-  setup path (-0.055 ns at the slow corner) and on the port skew of the slot
-  loop's port registers (0.73 ns against 0.5 ns). DRC and LVS are clean and
-  every other check passes. The locked power ratio comes down to 46.0% and
-  standard-cell power at full load by 3%.
+- R33 (`runs/r33_host_gate_run.rst`) built eabae9c with the host registers
+  behind one clock gate. Setup was met (+0.178 ns at slow), the locked power
+  ratio came down from 46.0% to 45.2%, and the chain heads on the always-on
+  branch stood 1.28 ns ahead of the mean clk_core arrival (port skew).
+- R34 (`runs/r34_release_attempt.rst`) added an ECO step that brings the
+  chain heads to the mean arrival on the extraction, SPI inputs timed from
+  the falling edge of a mode 0 host (`runs/r34_spi_mode0.rst`) and buffers at
+  memory pins near their limits. Sign-off on its first database passed 26
+  checks with DRC and LVS clean and port skew met, and failed shift-mode hold
+  from `spi_mosi` and two memory-pin limits. On its last database slack,
+  electrical and clocks passed, but the hold cut that had cleared the shift
+  misses fails sign-off's constrained check, so it was taken out again.
 
-What is open at the head of main (the first three items are rows of
-`signoff/pending`):
+What is open at the head of main (each a row of `signoff/pending`):
 
-- R31's setup and port skew misses. Both come from the always-on branch,
-  which the balance left alone on placement parasitics and which ended 0.7 ns
-  ahead of the datapath once routed. The ECO's second round now repairs setup
-  where its first extraction misses it (on R31's first-round database: +0.292
-  ns at slow), but no whole run has taken that change yet, and the port skew
-  needs a balance that judges the tree on parasitics closer to the routed
-  ones. Raising the always-on branch to the median was tried at the tree on
-  the head of main and found nothing to raise, because the host registers
-  behind that branch now arrive late and pull its mean above the median.
-- The locked power ratio, 46.0% against 45%, a project check. The part of
-  the power that does not scale with the lanes is 5.61 mW in R31, 0.35 mW
-  above what 45% allows. Since R31 the host-interface registers sit behind
-  one clock gate. A probe of that head routed, before the ECO, reads 44.6%
-  against R31's 45.5% at the same point (`runs/r32_clock_power_probes.rst`);
-  with R31's ECO on top that comes to about 45.1%, and no whole run has
-  taken it yet.
+- Shift-mode hold from `spi_mosi` into four SPI D pins (-1.008 ns at slow),
+  since the functional repair no longer adds hold delay on that input.
+- The locked power ratio, 45.2% against 45% (R33), a project check.
 - The routing top-layer item, under a `tool:` row, because the check counts
   the port pins on the bond pads. `scripts/check_route_layers.py` finds no
   signal wire off Metal1 to Metal5.
-- The kit's extra DRC rules, which sign-off leaves out above 10,000 cells at
-  a release and, by this project's configuration, on every run: two of their
-  decks had not ended after 4 h 20 min on R24.
+- The kit's extra DRC rules, which this project's configuration leaves out.
 
-Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`, which holds its
-figures). Its release run gave SIGNOFF FAIL on a fast-corner hold path and
-three buffers over their electrical limits, which the ECO's changed last
-round closed in R28 and R30.
+A second review of the clock structure found one fault of the design that is
+not fixed: an SPI transfer that starts while `rst_n` is low is decoded with a
+shifted header (`doc/design_review.rst`, row 29).
 
-The figures below are R31's, with R30's where R31 misses or where they
-differ by design.
+Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`).
+
+The table below still gives R31's figures, with R30's where R31 misses or where
+they differ by design; R33's and R34's are in their records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -132,10 +115,9 @@ clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check, the
 datapath clock stop (`make clock-stop`) and the proof of the shift-mode hold
 exceptions (`make shift-exceptions`). Once the sign-off run has ended, `make
-handoff-reports` adds its reports to the hand-off. The flow takes two and a
-half to three hours on eight threads (R31: 2 h 36 min, of which the three ECO
-rounds take 75 min, mostly in whole detailed-route passes), and the sign-off
-run 45 to 52 min (R28, R31). The configuration leaves out the kit's extra DRC rules, as the release
+handoff-reports` adds its reports to the hand-off. The flow takes 42 min on eight threads on the machine of R33 and R34 (2 h 36 min
+on the machine of R31), and the sign-off run 21 min there (R34) and 45 to 52
+min on the earlier one (R28, R31). The configuration leaves out the kit's extra DRC rules, as the release
 bars do above 10,000 cells, because two of their decks run on one core each
 and had not ended after 4 h 20 min (R24).
 
