@@ -21,3 +21,13 @@ set_disable_timing -from A1 -to X [get_cells u_core.u_clk_rst.u_half_mux.u_cell]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_false_path -hold -to [get_ports {afe_run afe_gain[*]}]
 }
+
+# SHIFT-MODE HOLD AT spi_mosi
+# In shift the tester drives spi_mosi in phase with the clock pads (shift
+# constraints, tester timing), so the SPI flops that it reaches need hold
+# delay against the rising edge of spi_sclk, whose tree is longer than the pad
+# path. The functional timing counts spi_mosi from the falling edge and asks
+# for none (R34: -1.008 ns at slow in shift, four SPI flops). This min-only
+# delay gives the flow's hold repairs the shift requirement; it adds no setup
+# check, and sign-off reads the functional and shift constraints, not this one.
+set_input_delay -clock clk_spi -min 0.0 -add_delay [get_ports spi_mosi]
