@@ -107,6 +107,8 @@ module detector #(
     end
   endfunction
 
+  logic clk_control;  // clk behind u_control_gate
+
   // BURST EVENTS
   logic lane_cycle;
   logic tip_last_seen;
@@ -119,7 +121,7 @@ module detector #(
   assign ring_last_seen = bc_valid & bc_ring_last & ~bist_busy;
   assign tip_open_seen  = bc_valid & bc_tip & ~tip_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       tip_open <= 1'b0;
     end else if (bc_valid & bc_tip) begin
@@ -135,7 +137,7 @@ module detector #(
   logic spoil_track;
   logic early_track;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       spoil_track <= 1'b1;
       early_track <= 1'b1;
@@ -167,7 +169,7 @@ module detector #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       tip_spoiled <= 1'b1;
       tip_early   <= 1'b1;
@@ -196,7 +198,7 @@ module detector #(
   assign tip_ready  = tip_pending & tip_age[1];
   assign ring_ready = ring_pending & ring_age[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       tip_pending  <= 1'b0;
       tip_age      <= 2'd0;
@@ -348,10 +350,9 @@ module detector #(
 
   logic pass_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       step         <= INIT;
-      pass_time    <= 10'd0;
       pass_start   <= 1'b0;
       init_pending <= 1'b0;
       noise_valid  <= 1'b0;
@@ -359,11 +360,6 @@ module detector #(
       step       <= step_next;
       pass_start <= (step_next != step) & ((step_next == TIP) | (step_next == REREAD)
                                          | (step_next == RING) | (step_next == UPDATE));
-      if (step_next != step) begin
-        pass_time <= 10'd0;
-      end else if (pass_time != 10'h3ff) begin
-        pass_time <= pass_time + 10'd1;
-      end
       if (bist_busy) begin
         init_pending <= 1'b1;
         noise_valid  <= 1'b0;
@@ -374,9 +370,20 @@ module detector #(
     end
   end
 
+  // The pass time counts in every step until it saturates, so it stays on the datapath clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_time <= 10'd0;
+    end else if (step_next != step) begin
+      pass_time <= 10'd0;
+    end else if (pass_time != 10'h3ff) begin
+      pass_time <= pass_time + 10'd1;
+    end
+  end
+
   // A burst that is still waiting for its ring window when the next one ends its tip
   // window has lost its window end, and is abandoned.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       run_hyp_en  <= '0;
       newer_burst <= 1'b0;
@@ -439,7 +446,7 @@ module detector #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       read_mask    <= '0;
       lane_elec    <= 8'd0;
@@ -516,7 +523,7 @@ module detector #(
   assign update_write = update_pipe[8] & ~bist_busy;
   assign init_done    = (step == INIT) & ({noise_pair, noise_elec} == INIT_LAST);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       noise_en        <= 1'b0;
       noise_we        <= 1'b0;
@@ -605,7 +612,7 @@ module detector #(
     assign slice_noise_spread[h] = noise_stage[32 * (h % 2) +: 16];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       slice_score_en <= '0;
     end else begin
@@ -623,7 +630,7 @@ module detector #(
   assign select_done = (step == SELECT) & (pass_time == 10'(NUM_HYP + 1)) & ~bist_busy;
   assign winner_found   = best_found & (best_score >= cfg_score_min) & ~run_early;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       scan_valid <= 1'b0;
       best_found <= 1'b0;
@@ -666,7 +673,7 @@ module detector #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       win_strobe            <= 1'b0;
       win_valid             <= 1'b0;
@@ -702,7 +709,7 @@ module detector #(
   logic [6:0]  winner_elec;
   logic        winner_ring;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       winner_mag_valid <= 1'b0;
       winner_elec      <= 7'd0;
@@ -716,7 +723,7 @@ module detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_control) begin
     if (winner_pipe[5]) begin
       winner_mag <= slice_mag[run_winner];
     end
@@ -736,7 +743,7 @@ module detector #(
   logic [15:0] col_right;
 
   peak_tracker u_peak_tracker (
-    .clk       (clk),
+    .clk       (clk_control),
     .rst_n     (rst_n),
     .clear     (pass_start),
     .valid     (winner_mag_valid),
@@ -753,7 +760,7 @@ module detector #(
     .col_right (col_right)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       peak_strobe   <= 1'b0;
       tip_peak_elec <= 7'd0;
@@ -771,6 +778,7 @@ module detector #(
   logic        centroid_column;
   logic [1:0]  centroid_phase;
   logic        divider_start;
+  logic        divider_active;
   logic        divider_done;
   logic [4:0]  quotient;
   logic [15:0] axis_m0;
@@ -795,7 +803,7 @@ module detector #(
   assign axis_offset   = centroid_column ? (col_peak - run_rows) : row_peak;
   assign axis_den      = {1'b0, axis_m0, 1'b0} - {2'b00, axis_left} - {2'b00, axis_right};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       centroid_column <= 1'b0;
       centroid_phase  <= 2'd0;
@@ -835,11 +843,12 @@ module detector #(
     .DIVISOR_WIDTH  (17),
     .QUOTIENT_WIDTH (5)
   ) u_divider (
-    .clk      (clk),
+    .clk      (clk_control),
     .rst_n    (rst_n),
     .start    (divider_start),
     .dividend ({fraction_num, 4'h0}),
     .divisor  (fraction_den),
+    .active   (divider_active),
     .done     (divider_done),
     .quotient (quotient)
   );
@@ -850,7 +859,7 @@ module detector #(
   assign position     = position_sum[12] ? 12'd0 : position_sum[11:0];
 
   // REPORT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       report_push <= 1'b0;
       report_data <= 64'd0;
@@ -972,7 +981,7 @@ module detector #(
   assign snapshot_write = winner_mag_valid & snapshot_on;
   assign snapshot_addr  = {winner_ring, winner_elec};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_on   <= 1'b0;
       profile_burst <= 9'd0;
@@ -1075,13 +1084,65 @@ module detector #(
   );
 
   // BUSY
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
       busy <= ~bist_busy & ((step != IDLE) | (step_next != IDLE) | tip_pending | tip_last_seen);
     end
   end
+
+  // CONTROL CLOCK GATE
+  // Each line opens the gate in every cycle in which one of the registers named at its end
+  // can take a new value. winner_ring has no reset but loads on every edge, so the gate is
+  // kept open while rst_n is low.
+  logic control_en;
+
+  assign control_en = ~rst_n
+                    | tip_open_seen | tip_last_seen                                   // tip_open
+                    | tip_open_seen | bist_busy | ~noise_valid                        // spoil_track, early_track
+                    | tip_last_seen | bist_busy                                       // tip_spoiled, tip_early
+                    | tip_last_seen | start_tip | start_spoiled                       // tip_pending
+                    | tip_last_seen | (tip_age != 2'd3)                               // tip_age
+                    | tip_last_seen | ring_go | abandon | bist_busy | ring_last_seen   // ring_pending
+                    | ring_last_seen | (ring_age != 2'd3)                             // ring_age
+                    | (step_next != step)                                             // step
+                    | pass_start | (step_next != step)                                // pass_start
+                    | bist_busy | (step == INIT)                                      // init_pending, noise_valid
+                    | start_tip                                                       // run_hyp_en
+                    | newer_burst | tip_last_seen                                     // newer_burst
+                    | (step_next != step)                                             // read_mask
+                    | (step_next != step) | read_issue                                // lane_elec
+                    | (step_next != step) | read_paced                                // lane_limit, period_count
+                    | noise_en | noise_fetch | init_write | update_write              // noise_en
+                    | noise_we | init_write | update_write                            // noise_we
+                    | (|noise_tag_valid) | noise_en                                   // noise_tag_valid
+                    | (step_next != step) | init_write | noise_read                   // noise_elec, noise_pair, noise_done
+                    | (step_next != step) | update_write                              // write_elec
+                    | (|slice_score_en) | noise_tag_valid[2] | winner_pipe[1]         // slice_score_en
+                    | scan_valid | (step == SELECT)                                   // scan_valid
+                    | best_found | (step == SELECT)                                   // best_found
+                    | win_strobe | select_done | start_spoiled | select_abort         // win_strobe
+                    | start_spoiled | select_abort | select_done                       // win_valid to previous_winner
+                    | winner_mag_valid | winner_pipe[5]                               // winner_mag_valid
+                    | pass_start | winner_mag_valid                                   // winner_elec, u_peak_tracker
+                    | winner_pipe[5]                                                  // winner_mag
+                    | winner_ring | (step == RING)                                    // winner_ring
+                    | peak_strobe | ((step == REREAD) & pass_drained)                 // peak_strobe, tip_peak_elec
+                    | divider_start | centroid_step                                   // divider_start
+                    | centroid_step | centroid_column | (centroid_phase != 2'd0)      // centroid_column, centroid_phase
+                    | divider_active                                                  // u_divider
+                    | report_push | centroid_step                                     // report_push, report_data
+                    | bist_busy | abandon | select_done
+                    | ((step == RING_CENTROID) & centroid_done & snapshot_on)         // snapshot_on, profile_burst
+                    | busy | (step != IDLE) | (step_next != IDLE) | tip_pending | tip_last_seen;  // busy
+
+  icg u_control_gate (
+    .clk     (clk),
+    .en      (control_en),
+    .test_en (test_mode),
+    .gclk    (clk_control)
+  );
 
   // CHECKS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -9,6 +9,7 @@ module divider #(
   input  logic                      start,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
+  output logic                      active,
   output logic                      done,
   output logic [QUOTIENT_WIDTH-1:0] quotient
 );
@@ -25,6 +26,9 @@ module divider #(
   logic [STEP_WIDTH-1:0]     trial;
 
   assign trial = STEP_WIDTH'(remainder) - STEP_WIDTH'(shifted);
+
+  // Every register below holds its value while active is low.
+  assign active = start | done | (steps_left != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
