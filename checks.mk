@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-.PHONY: xcheck clock-stop gated-share power-ratios clock-tree utilization shift-exceptions
+.PHONY: xcheck clock-stop gated-share control-gate-proof power-ratios clock-tree utilization shift-exceptions
 
 CHECKS_OUT ?= build/checks
 
@@ -14,6 +14,15 @@ clock-stop:
 # The synth step brings the netlist up to date first and is a no-op when its inputs are unchanged.
 gated-share: synth
 	python3 scripts/gated_share.py $(WORK_HOME)/results/ihp-sg13g2/srx_chip/$(FLOW_VARIANT)/1_2_yosys.v
+
+# CONTROL GATE PROOF
+# The detector with its control gate against the last commit without it.
+CONTROL_GATE_BASE ?= 9ab8dc4eea41d6a31962e684dc7e6bfddc247f12
+
+control-gate-proof:
+	mkdir -p $(CHECKS_OUT)/control_gate
+	SRX_PROOF_BASE=$(CONTROL_GATE_BASE) SRX_PROOF_OUT=$(CHECKS_OUT)/control_gate \
+	  yosys -q -l $(CHECKS_OUT)/control_gate/proof.log -c scripts/control_gate_proof.tcl
 
 # POWER RATIOS
 # The parasitics are the flow's 6_final.spef when it has written one.
