@@ -154,6 +154,8 @@ proc branch_of_net { net } {
         set label [list hypothesis]
       } elseif { [string match *u_root_gate* $name] } {
         set label [list root]
+      } elseif { [string match *u_control_gate* $name] } {
+        set label [list control]
       } else {
         set label [list group]
       }
@@ -174,9 +176,9 @@ proc branch_of_net { net } {
   return $label
 }
 proc branch_name { label } {
-  foreach gate {host hypothesis root always-on} {
+  foreach gate {host hypothesis control root always-on} {
     if { $gate in $label } {
-      set name [dict get {host "host gate" hypothesis "hypothesis gate" root "root gate only" always-on "always-on branch"} $gate]
+      set name [dict get {host "host gate" hypothesis "hypothesis gate" control "detector control gate" root "root gate only" always-on "always-on branch"} $gate]
       if { [lindex $label end] eq "group" } {
         append name ", group gate"
       }

@@ -46,6 +46,7 @@ HALF_MUX = "u_core.u_clk_rst.u_half_mux.u_cell"
 ROOT_GATE = "u_core.u_clk_rst.u_root_gate.u_cell"
 HYP_GATE = re.compile(r"u_core\.u_clk_rst\.g_hyp\[(\d+)\]\.u_hyp_gate\.u_cell$")
 HOST_GATE = "u_core.u_clk_rst.u_host_gate.u_cell"
+CONTROL_GATE = "u_core.u_detector.u_control_gate.u_cell"
 
 # UNITS
 # First match of the hierarchical name wins.
@@ -234,6 +235,8 @@ def gate_kind(gate):
         return "hyp"
     if gate == HOST_GATE:
         return "host"
+    if gate == CONTROL_GATE:
+        return "control"
     return "group"
 
 
@@ -270,6 +273,8 @@ def tree_row(inst, clock, gates, masters, pins, loads, memo):
         return "root gate and its tree (clk_dp)"
     if kinds == ["root", "hyp"]:
         return "hypothesis gates and their trees (clk_hyp)"
+    if kinds == ["root", "control"]:
+        return "detector control gate and its tree (clk_control)"
     if kinds == ["host"]:
         return "host gate and its tree (clk_host)"
     if kinds[-1] == "group" and kinds[:-1] == []:
@@ -278,6 +283,8 @@ def tree_row(inst, clock, gates, masters, pins, loads, memo):
         return "group gates under the root gate and their trees"
     if kinds[-1] == "group" and kinds[:-1] == ["root", "hyp"]:
         return "group gates under the hypothesis gates and their trees"
+    if kinds[-1] == "group" and kinds[:-1] == ["root", "control"]:
+        return "group gates under the detector control gate and their trees"
     if kinds[-1] == "group" and kinds[:-1] == ["host"]:
         return "group gates under the host gate and their trees"
     fail(f"clock-tree cell {inst} sits under an unexpected chain of gates: {' > '.join(gates)}")
@@ -294,6 +301,8 @@ def register_kind(clock, gates):
         ("root", "group"): "behind the root gate and a group gate",
         ("root", "hyp"): "behind a hypothesis gate",
         ("root", "hyp", "group"): "behind a hypothesis gate and a group gate",
+        ("root", "control"): "behind the detector control gate",
+        ("root", "control", "group"): "behind the detector control gate and a group gate",
         ("host",): "behind the host gate only",
         ("host", "group"): "behind the host gate and a group gate",
     }[kinds]
@@ -361,6 +370,8 @@ TREE_ORDER = (
     "group gates on always-on clk_core and their trees",
     "group gates under the root gate and their trees",
     "group gates under the hypothesis gates and their trees",
+    "detector control gate and its tree (clk_control)",
+    "group gates under the detector control gate and their trees",
     "host gate and its tree (clk_host)",
     "group gates under the host gate and their trees",
     "clk_afe tree and its gates",
@@ -369,7 +380,8 @@ TREE_ORDER = (
 )
 KIND_ORDER = ("ungated clk_core", "behind group gates on clk_core", "behind the root gate only",
               "behind the root gate and a group gate", "behind a hypothesis gate",
-              "behind a hypothesis gate and a group gate", "behind the host gate only",
+              "behind a hypothesis gate and a group gate", "behind the detector control gate",
+              "behind the detector control gate and a group gate", "behind the host gate only",
               "behind the host gate and a group gate", "on clk_afe", "on clk_spi", "on clk_half")
 UNIT_ORDER = tuple(unit for unit, _ in UNITS) + (TOP_UNIT,)
 
