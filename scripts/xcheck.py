@@ -40,7 +40,7 @@ STATE_REGISTERS = {
                         "rd_gray", "elec_count", "linger_count"),
     "u_core.u_slot_loop": ("timer", "window", "position", "first_active", "burst_seen", "err_step", "loop_step",
                            "a_select", "b_select"),
-    "u_core.u_detector": ("step", "pass_time", "init_pending", "noise_valid", "centroid_phase"),
+    "u_core.u_detector": ("step", "pass_time", "init_pending", "noise_valid", "centroid_phase", "control_en"),
     "u_core.u_detector.u_divider": ("steps_left",),
     "u_core.u_spi": ("bit_count", "header", "req_toggle", "settle_count", "toggle_seen"),
     "u_core.u_mbist": ("busy", "running", "element", "address", "second_op", "drain_count"),
