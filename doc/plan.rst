@@ -414,7 +414,8 @@ Clocks
      - SPI host clock, asynchronous
 
 Clock gating has three levels. A root gate covers the datapath, one gate
-covers each hypothesis, and further gates cover register groups. Memory clocks
+covers each hypothesis and one the detector's control registers, and further
+gates cover register groups. Memory clocks
 and the always-on control branch off ahead of the root gate. Each memory has a
 gate of its own, which opens for the edges that carry an access and for the
 whole BIST run. A memory ignores an edge without an access, so this gate
@@ -444,6 +445,34 @@ then stay shut in idle and in the quiet parts of a burst.
   returns.
 - The burst timer is cleared once when RUN falls.
 - The profile write data is loaded for a write only.
+
+The detector's control registers (sequencer step, pending windows, noise port
+controls, strobes, centroid, divider and peak tracker) are mostly single flops
+or change in every cycle of a pass, so they get no inferred gate. They sit
+behind a control gate (``u_control_gate``) under the root gate instead. Its
+enable is the OR of each register's own change condition, listed next to the
+gate with the names of the registers, and it is held open while ``rst_n`` is
+low because ``winner_ring`` has no reset. The latch of the gate sees the clock
+about 1.5 ns before the leaf flops, so the terms are register outputs and the
+decodes that the registers use already. The deepest is the step change
+(``step_next != step``). The pass time stays on the datapath clock, because it
+counts in every step until it saturates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Datapath clock edges
+     - Edges through the control gate
+   * - ``locked``
+     - 26,066
+     - 8,607 (33.0%)
+   * - ``workload``
+     - 40,958
+     - 14,995 (36.6%)
+
+The edges are counted in the power-ratio window, from stream word 2048 to the
+end. The gate is open mainly in the tip, reread, ring and update passes.
 
 The synchronizers, the reset logic, the clk_half divider, the read side of the
 receiver and a few single flops stay on the ungated clk_core branch.

@@ -223,6 +223,9 @@ on a bad input.
    * - ``make clock-stop``
      - runs ``idle`` on the RTL bench in Verilator and counts rising edges of the root-gated datapath clock in the second search scan (must be some) and in the stop after it (must be none); also in ``make ci``
      - its own second run, with the root gate's enable held at 1 from reset, which gives 960 edges in the stop; the check fails when that run gives none
+   * - ``make control-gate-proof``
+     - reads the detector of 9ab8dc4, the last commit without the control gate, and the current one into Yosys, turns the gate into a load enable of every flop on ``clk_control`` and proves both equivalent with ``equiv_simple`` and ``equiv_induct`` from any state in which their registers agree
+     - the enable without its ``tip_age`` term (2 unproven bits) or without the divider term (56), a base commit that does not exist, ``PDK_ROOT`` unset
    * - ``make clock-tree``
      - clock arrival at registers and memory clock pins, one corner a session, with the spread of the middle 98% of registers and the earliest and latest registers of clk_core
      - a missing database, an SDC without clk_half
@@ -411,6 +414,10 @@ stop. On the RTL, unchanged since R16, the scan window had 9,082 edges and the s
 none; with the enable held at 1 the stop had 960, one each cycle. The check
 does not cover RUN low: the gate is open by design while RUN is low and the
 AFE runs, because the receiver's words keep it active.
+
+The detector control gate behaves the same way. Its enable held at 1 changes
+power only, and no check looks for it yet. The opposite fault, an enable that
+misses a register's change, is what the control-gate proof rules out.
 
 ``acc_wr_en`` without reset keeps its value through a reset. The lane clocks
 stop with the reset, so a reset that meets a write in flight leaves the enable
