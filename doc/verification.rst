@@ -346,7 +346,9 @@ enables are drawn and caught (BIST enable stuck at 0 in the noise memory's
 enable by ``bist``, the profile memory's access enable inverted by
 ``locked``). Sign-off replaces three more as proved equivalent (the drain
 counter below, a hold of the profile port's BIST pipe and the sample capture
-enable), and two survivors are left.
+enable), and two survivors are left. On the RTL with the detector control gate
+the draw gives 29 of 30 and 18 of 20. The new survivor is a term of the
+control gate's enable, which only changes power (below).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +363,8 @@ enable), and two survivors are left.
      - survives, equivalent (proof below)
    * - ``srx_core``: root clock-gate enable stuck at 1
      - survived in sign-off's mutant check up to R30, changes power only (argument below); caught by the project's clock-stop check
+   * - ``divider``: the ``steps_left`` term of ``active`` inverted
+     - survives, changes power only; caught by the control-gate proof (56 unproven bits)
    * - ``corr_lane``: ``acc_wr_en`` without reset
      - survives, shows only in words that the documents leave undefined (argument below)
    * - ``mbist``: ``busy`` stuck at 1 in the drain counter
@@ -417,7 +421,13 @@ AFE runs, because the receiver's words keep it active.
 
 The detector control gate behaves the same way. Its enable held at 1 changes
 power only, and no check looks for it yet. The opposite fault, an enable that
-misses a register's change, is what the control-gate proof rules out.
+misses a register's change, is what the control-gate proof rules out. The
+divider's ``active`` with its ``steps_left`` term inverted is both. It opens
+the gate whenever the divider is idle, and it drops the divider's own term
+while the divider counts. The divider only counts in a centroid step or after
+BIST has cut one short, and the ``centroid_step`` and ``bist_busy`` terms then
+hold the gate open, so no run can see it. The proof starts from any state and
+fails on it.
 
 ``acc_wr_en`` without reset keeps its value through a reset. The lane clocks
 stop with the reset, so a reset that meets a write in flight leaves the enable
