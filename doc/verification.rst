@@ -317,8 +317,8 @@ Coverage
 ~~~~~~~~
 
 ``make function`` also measures line and branch coverage of the RTL over all
-runs. The twelve runs reach 99.8% of the lines (1763 of 1767) and 99.6% of the
-branches (1035 of 1039), against bars of 90%. The integrator clamp is now
+runs. The twelve runs reach 99.8% of the lines (1768 of 1772) and 99.6% of the
+branches (1038 of 1042), against bars of 90%. The integrator clamp is now
 reached. No run reaches these four places:
 
 .. list-table::
