@@ -186,7 +186,7 @@ handoff-reports:
 # A failing check does not stop the ones after it, and the target fails if any
 # failed.
 SIGNOFF_OUT    = build/signoff/srx_chip
-PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop \
+PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop control-gate-proof \
                  shift-exceptions
 CHECK_CORES   ?= 4
 

@@ -16,7 +16,7 @@ vectors:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: model vectors function xcheck clock-stop gated-share control-gate-proof ci-flow
+ci: model vectors function xcheck clock-stop gated-share ci-flow
 
 # PICTURES
 # runs/placed.png is written by this target.

@@ -224,7 +224,7 @@ on a bad input.
      - runs ``idle`` on the RTL bench in Verilator and counts rising edges of the root-gated datapath clock in the second search scan (must be some) and in the stop after it (must be none); also in ``make ci``
      - its own second run, with the root gate's enable held at 1 from reset, which gives 960 edges in the stop; the check fails when that run gives none
    * - ``make control-gate-proof``
-     - reads the detector of 9ab8dc4, the last commit without the control gate, and the current one into Yosys, turns the gate into a load enable of every flop on ``clk_control`` and proves both equivalent with ``equiv_simple`` and ``equiv_induct`` from any state in which their registers agree
+     - reads the detector of 9ab8dc4, the last commit without the control gate, and the current one into Yosys, turns the gate into a load enable of every flop on ``clk_control`` and proves both equivalent with ``equiv_simple`` and ``equiv_induct`` from any state in which their registers agree; it runs in ``make signoff`` and not in CI, because it reads the base commit from the clone's history
      - the enable without its ``tip_age`` term (2 unproven bits) or without the divider term (56), a base commit that does not exist, ``PDK_ROOT`` unset
    * - ``make clock-tree``
      - clock arrival at registers and memory clock pins, one corner a session, with the spread of the middle 98% of registers and the earliest and latest registers of clk_core
