@@ -400,9 +400,31 @@ Runs
      - 0.672
      - 34,281 synthesized
      - chain-head ECO step, SPI mode 0
+   * - R35
+     - 9ab8dc4, sign-off at f8d860a
+     - flow from a clean clone; ``make signoff`` and ``make signoff-release``
+     - +0.006 (func, slow)
+     - 0
+     - +0.034 (func and shift, fast)
+     - 0
+     - 0 (main rules and density); LVS clean
+     - 0.673
+     - 34,281 synthesized
+     - shift hold at spi_mosi from the flow
+   * - R36
+     - 8db0874, sign-off at 84081f7
+     - flow from a clean clone; ``make signoff`` and ``make signoff-release``
+     - +0.016 (func, slow)
+     - 0
+     - +0.035 (func and shift, fast)
+     - 0
+     - 0 (main rules and density); LVS clean
+     - 0.672
+     - 34,474 synthesized
+     - detector control gate, release 1.1
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
-R24, R28 to R31, R33 and R34 (extracted parasitics, one corner a session), the hold ECO's own timing
+R24, R28 to R31 and R33 to R36 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
 and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
@@ -410,7 +432,7 @@ this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R31's database, with the design, bench, size, placement, slack, power,
-routing and constraint groups, before R31's sign-off run. R18 failed that
+R36's database, with the design, bench, size, placement, slack, power,
+routing and constraint groups, before R36's sign-off run. R18 failed that
 check because the file, then written from R13's database, lacked eight
 figures that the sign-off command now records.

@@ -18,72 +18,78 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**, and release 1.1 is not made. This round of
-work took two whole runs on a new, faster machine (the flow in 42 min):
+Release 1.1 is the run R36 (`runs/r36_control_gate_release.rst`): the flow
+at 8db0874 from a clean clone, then `make signoff` and `make
+signoff-release` at 84081f7, which adds only this run's figures. `make
+signoff` gave
 
-- R33 (`runs/r33_host_gate_run.rst`) built eabae9c with the host registers
-  behind one clock gate. Setup was met (+0.178 ns at slow), the locked power
-  ratio came down from 46.0% to 45.2%, and the chain heads on the always-on
-  branch stood 1.28 ns ahead of the mean clk_core arrival (port skew).
-- R34 (`runs/r34_release_attempt.rst`) added an ECO step that brings the
-  chain heads to the mean arrival on the extraction, SPI inputs timed from
-  the falling edge of a mode 0 host (`runs/r34_spi_mode0.rst`) and buffers at
-  memory pins near their limits. Sign-off on its first database passed 26
-  checks with DRC and LVS clean and port skew met, and failed shift-mode hold
-  from `spi_mosi` and two memory-pin limits. On its last database slack,
-  electrical and clocks passed, but the hold cut that had cleared the shift
-  misses fails sign-off's constrained check, so it was taken out again.
+    SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-What is open at the head of main (each a row of `signoff/pending`):
+and every project check passed, the power ratios among them (locked 43.7%,
+idle 9.1%). The design is still **not signed off**. Sign-off's routing
+top-layer item stays open under a `tool:` row, because the check counts the 40
+port pins on the bond pads (TopMetal2) as signal routing. `make route-layers`
+finds no signal wire off Metal1 to Metal5 and stands in for it. With the
+release bars that open row counts as a failure, so `make signoff-release`
+gives SIGNOFF FAIL with routing as its only failed check.
 
-- Shift-mode hold from `spi_mosi` into four SPI D pins (-1.008 ns at slow),
-  since the functional repair no longer adds hold delay on that input.
-- The locked power ratio, 45.2% against 45% (R33), a project check.
-- The routing top-layer item, under a `tool:` row, because the check counts
-  the port pins on the bond pads. `scripts/check_route_layers.py` finds no
-  signal wire off Metal1 to Metal5.
-- The kit's extra DRC rules, which this project's configuration leaves out.
+Release 1.1 closes, against R31 and release 1.0:
 
-A second review of the clock structure found one fault of the design that is
-not fixed: an SPI transfer that starts while `rst_n` is low is decoded with a
-shifted header (`doc/design_review.rst`, row 29).
+- setup, hold and port skew at every corner in both modes (R31 missed setup
+  by 0.055 ns and port skew by 0.23 ns), with an ECO step that brings the
+  chain heads to the mean clock arrival;
+- the locked power ratio, 43.7% against 45% (R31: 46.0%), with the host gate
+  and the detector control gate;
+- SPI input timing of a mode 0 host, counted from the falling edge, and the
+  shift-mode hold at `spi_mosi` that this left, now repaired by the flow
+  (`runs/r35_shift_hold_signoff.rst`);
+- the memory pins near their Liberty limits, buffered by the ECO.
+
+What stays open:
+
+- the routing top-layer item, under its `tool:` row;
+- the kit's extra DRC rules, which this configuration leaves out;
+- an SPI transfer that starts while `rst_n` is low is decoded with a shifted
+  header (`doc/design_review.rst`, row 29), a fault of the design that is not
+  fixed;
+- the slow-corner setup margin is thin (+0.016 ns in R36, +0.006 ns in R35);
+- one bench mutant in the divider's `active` term survives; it changes power
+  only, and the control-gate proof catches it.
 
 Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`).
 
-The table below still gives R31's figures, with R30's where R31 misses or where
-they differ by design; R33's and R34's are in their records.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R31 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | **-0.055 ns** (R30: +0.566 ns) | R31 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.05, +3.41; +2.89, +3.84, +3.81 ns | R31 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.135, +0.076, +0.030 ns | R31 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | **0.73** and 0.73 ns (R30: 0.40 and 0.67 ns) | R31 |
-| Clock slew at typical | 150 ps | 99.6 ps | R31 |
-| Capacitance and slew against the cells' limits | none over | none over, every corner | R31 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R31 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R31 |
-| Core utilization | 52% | 53.4% after placement | R31 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R36 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.016 ns | R36 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.30, +3.56; +2.92, +3.81, +3.79 ns | R36 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.106, +0.072, +0.035 ns | R36 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.097 and 0.280 ns | R36 |
+| Clock slew at typical | 150 ps | 110.8 ps | R36 |
+| Capacitance and slew against the cells' limits | none over | none over, every corner | R36 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R36 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R36 |
+| Core utilization | 52% | 53.4% after placement | R36 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% | R31 |
-| Cells | about 32,000 planned | 34,274 after synthesis, 44,316 routed | R31 |
-| Idle standard-cell power against full load | at most 15% | 10.1% (R30: 13.1%) | R31 |
-| Locked standard-cell power against full load | at most 45% | **46.0%** (9.23 of 20.08 mW; R30: 47.8%, 9.92 of 20.77 mW) | R31 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.13% on VDD (1.54 mV), 0.11% on VSS (1.31 mV) | R31 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.87 to 5.32 ns for the middle 98% | R31 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R31 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R31 |
-| Equivalence of the final netlist with the synthesised one | every register and output | passes | R31 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R31 |
-| Detailed route | no violation | 0 violations, no antenna violation | R31 |
-| LVS | clean | clean, 366,074 instances and 44,336 nets | R31 |
-| DRC with density, on the finished GDS | clean | clean over the kit's 591 main rules and density; extra rules not run | R31 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | R31 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | R31 |
+| Flops behind clock gates | at least 85% | 97.5% | R36 |
+| Cells | about 32,000 planned | 34,474 after synthesis, 44,462 routed | R36 |
+| Idle standard-cell power against full load | at most 15% | 9.1% | R36 |
+| Locked standard-cell power against full load | at most 45% | 43.7% (8.600 of 19.672 mW) | R36 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.12% on VDD (1.42 mV), 0.11% on VSS (1.31 mV) | R36 |
+| Clock arrival of clk_core registers, slow corner | no bar | 3.59 to 5.67 ns for the middle 98% | R36 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R36 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R36 |
+| Equivalence of the final netlist with the synthesised one | every register and output | passes | R36 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R36 |
+| Detailed route | no violation | 0 violations, no antenna violation | R36 |
+| LVS | clean | clean, 366,012 instances and 44,493 nets | R36 |
+| DRC with density, on the finished GDS | clean | clean over the kit's 591 main rules and density; extra rules not run | R36 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R36 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | R36 |
 
-The run table and the records are in `runs/`, the per-unit power table of
-R28 in `runs/power_breakdown.rst`. The layout picture is R31's.
+The run table and the records are in `runs/`, with the per-unit power table of
+R36 in `runs/power_breakdown.rst`, `runs/signoff.csv` written from R36's
+database, and the layout picture of R36.
 
 ## Building and testing
 
@@ -113,11 +119,12 @@ scan-shift`, with `make scan-faults` planting chain faults that it must
 catch), the power ratios (`make power-ratios`), clock arrival and skew (`make
 clock-tree`), utilization (`make utilization`), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check, the
-datapath clock stop (`make clock-stop`) and the proof of the shift-mode hold
-exceptions (`make shift-exceptions`). Once the sign-off run has ended, `make
-handoff-reports` adds its reports to the hand-off. The flow takes 42 min on eight threads on the machine of R33 and R34 (2 h 36 min
-on the machine of R31), and the sign-off run 21 min there (R34) and 45 to 52
-min on the earlier one (R28, R31). The configuration leaves out the kit's extra DRC rules, as the release
+datapath clock stop (`make clock-stop`), the proof of the detector control
+gate against the last commit without it (`make control-gate-proof`) and the
+proof of the shift-mode hold exceptions (`make shift-exceptions`). Once the sign-off run has ended, `make
+handoff-reports` adds its reports to the hand-off. The flow takes 42 min on eight threads on the machine of R33 to R36 (2 h 36 min
+on the machine of R31), and the sign-off run 21 to 28 min there (R34 to R36)
+and 45 to 52 min on the earlier one (R28, R31). The configuration leaves out the kit's extra DRC rules, as the release
 bars do above 10,000 cells, because two of their decks run on one core each
 and had not ended after 4 h 20 min (R24).
 
