@@ -31,7 +31,8 @@ top-layer item stays open under a `tool:` row, because the check counts the 40
 port pins on the bond pads (TopMetal2) as signal routing. `make route-layers`
 finds no signal wire off Metal1 to Metal5 and stands in for it. With the
 release bars that open row counts as a failure, so `make signoff-release`
-gives SIGNOFF FAIL with routing as its only failed check.
+gives SIGNOFF FAIL with routing as its only failed check. The tag `v1.1`
+marks 84081f7.
 
 Release 1.1 closes, against R31 and release 1.0:
 
