@@ -1,8 +1,23 @@
-NUM_CORES     ?= 8
+# Set here rather than taken from the environment, where a runner may export
+# its own core count and change every stage's thread count with it. Results
+# repeat only at one thread count.
+NUM_CORES     = 8
 FLOW_VARIANT  ?= base
 WORK_HOME     ?= build/orfs
-SDC_FILE      ?= constraints/srx_chip.flow.sdc
-VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# The ECO variant builds from the patched copy of the sources that
+# functional_eco.mk makes, and starts from the base's final database.
+ifeq ($(FLOW_VARIANT),eco)
+RTL_DIR = build/eco/src/rtl
+SDC_DIR = build/eco/src/constraints
+export SRX_DESIGN = eco/design.json
+else
+RTL_DIR = rtl
+SDC_DIR = constraints
+endif
+export SRX_SDC_DIR = $(SDC_DIR)
+SDC_FILE      ?= $(SDC_DIR)/srx_chip.flow.sdc
+VERILOG_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 # Yosys's ABC can hang when TMPDIR is a long path.
 export TMPDIR = /tmp
@@ -19,6 +34,9 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/srx_chip/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/srx_chip/$(FLOW_VARIANT)
 STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 PLACED  = $(RESULTS)/3_place.odb
+ifeq ($(FLOW_VARIANT),eco)
+PLACED  = $(RESULTS)/6_final.odb
+endif
 
 .PHONY: all synth floorplan place place_detail cts grt route final cell-area check-floorplan check-place timing-place \
         congestion-place signoff-early ci-flow clean FORCE
@@ -37,7 +55,7 @@ final: $(RESULTS)/6_final.gds
 # STAGE INPUTS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they
 # change, so that make restarts at the first step whose inputs changed.
-synth_inputs     = $(VERILOG_FILES) $(SDC_FILE) constraints/srx_chip.func.sdc flow/config.mk flow/synth.tcl
+synth_inputs     = $(VERILOG_FILES) $(SDC_FILE) $(SDC_DIR)/srx_chip.func.sdc flow/config.mk flow/synth.tcl
 floorplan_inputs = flow/floorplan.mk flow/lib.tcl flow/floorplan.tcl flow/make_tracks.tcl \
                    flow/fastroute.tcl flow/pad.tcl flow/scan.tcl
 floorplan_values = $(SRX_CELL_AREA_UM2)
@@ -60,6 +78,7 @@ $(STAMPS)/%.sha: FORCE
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
+ifneq ($(FLOW_VARIANT),eco)
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-2_1_floorplan
 
@@ -87,6 +106,8 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+endif
+
 include flow/eco.mk
 
 # The hold ECO's database stands in for the density fill step, which the
@@ -96,6 +117,7 @@ $(RESULTS)/6_final.gds: $(ECO_DB)
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 
 include flow/finish.mk
+include flow/images.mk
 
 # CHECKS
 cell-area: $(RESULTS)/2_1_floorplan.odb
@@ -108,14 +130,14 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 
 check-place: $(PLACED)
 	SRX_CHECK_DB=$< openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/check_layout.tcl
-	SRX_CHECK_DB=$< SRX_CHECK_SDC=constraints/srx_chip.func.sdc \
+	SRX_CHECK_DB=$< SRX_CHECK_SDC=$(SDC_DIR)/srx_chip.func.sdc \
 	  $(ORFS) run RUN_SCRIPT=flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_func
-	SRX_CHECK_DB=$< SRX_CHECK_SDC=constraints/srx_chip.shift.sdc \
+	SRX_CHECK_DB=$< SRX_CHECK_SDC=$(SDC_DIR)/srx_chip.shift.sdc \
 	  $(ORFS) run RUN_SCRIPT=flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_shift
 
 # REPORTS
 timing-place: $(PLACED)
-	SRX_TIMING_DB=$< SRX_TIMING_SDC=constraints/srx_chip.func.sdc \
+	SRX_TIMING_DB=$< SRX_TIMING_SDC=$(SDC_DIR)/srx_chip.func.sdc \
 	SRX_TIMING_REPORT=$(REPORTS)/timing_place.txt SRX_TIMING_PATHS=$(REPORTS)/timing_place_paths.txt \
 	  $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_place
 
@@ -162,7 +184,7 @@ handoff-views: $(FINISH_GDS)
 	done
 	cp $(FINISH_GDS) $(HANDOFF)/srx_chip.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/srx_chip.v
-	cp constraints/srx_chip.func.sdc constraints/srx_chip.shift.sdc $(HANDOFF)/
+	cp $(SDC_DIR)/srx_chip.func.sdc $(SDC_DIR)/srx_chip.shift.sdc $(HANDOFF)/
 	openroad -python -no_splash -threads 1 -exit flow/pinout.py \
 	  $(RESULTS)/6_final.odb doc/interface.rst $(HANDOFF)/srx_chip_pinout.csv
 	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
@@ -178,33 +200,41 @@ handoff-reports:
 	  --power $(CHECKS_OUT)/power --corners "$(HANDOFF_CORNERS)" --out $(HANDOFF)
 
 # SIGN-OFF
-# From a clean checkout: the flow to the finished GDS, the hand-off views, the
-# whole sign-off run, the project's own checks and then the hand-off reports,
-# which take the power of each operating mode from the power-ratio check. The
-# sign-off run works on its own copy of the project, so the project's checks
-# run beside it, on CHECK_CORES threads, and the hand-off reports wait for it.
-# A failing check does not stop the ones after it, and the target fails if any
-# failed.
-SIGNOFF_OUT    = build/signoff/srx_chip
-PROJECT_CHECKS = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop control-gate-proof \
-                 shift-exceptions
-CHECK_CORES   ?= 4
+# From a clean checkout: the release 1.1 flow to its finished GDS, the
+# functional ECO on its final database to the ECO's finished GDS and hand-off
+# views, the sign-off run of each, the project's own checks on the ECO'd chip,
+# and then the hand-off reports, which take the power of each operating mode
+# from the power-ratio check. Each sign-off run works on its own copy of the
+# project, so the two runs and the project's checks go side by side, and the
+# hand-off reports wait for them. A failing check does not stop the ones
+# after it, and the target fails if any failed.
+SIGNOFF_OUT     = build/signoff/srx_chip
+ECO_CONFIG      = signoff/srx_chip_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/srx_chip_eco
+PROJECT_CHECKS  = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop \
+                  control-gate-proof shift-exceptions
+CHECK_CORES    ?= 3
+SIGNOFF_CORES  ?= 6
 
 .PHONY: signoff
-signoff: handoff-views image-route
+signoff: eco-flow
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check NUM_CORES=$(CHECK_CORES) > build/signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory FLOW_VARIANT=eco $$check NUM_CORES=$(CHECK_CORES) > build/signoff/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else \
 	    echo "FAIL  $$check, see build/signoff/$$check.log"; status=1; \
 	  fi; \
 	done; \
-	wait $$run || status=1; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
 	grep -v '^        ' $(SIGNOFF_OUT).log; \
-	if $(MAKE) --no-print-directory handoff-reports > build/signoff/handoff-reports.log 2>&1; then \
+	grep -v '^        ' $(ECO_SIGNOFF_OUT).log; \
+	if $(MAKE) --no-print-directory FLOW_VARIANT=eco SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	     handoff-reports > build/signoff/handoff-reports.log 2>&1; then \
 	  echo "PASS  handoff-reports"; \
 	else \
 	  echo "FAIL  handoff-reports, see build/signoff/handoff-reports.log"; status=1; \
@@ -212,12 +242,12 @@ signoff: handoff-views image-route
 	exit $$status
 
 # RELEASE
-# The sign-off run with the release bars, into a folder of its own, on the
-# same built files as 'make signoff'.
+# The ECO's sign-off run with the release bars, into a folder of its own, on
+# the same built files as 'make signoff'.
 .PHONY: signoff-release
 signoff-release:
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_CORES) --out build/signoff/release \
+	signoff run $(ECO_CONFIG) --release -j $(NUM_CORES) --out build/signoff/release \
 	  > build/signoff/release.log 2>&1; status=$$?; \
 	grep -v '^        ' build/signoff/release.log; exit $$status
 
@@ -230,3 +260,4 @@ clean:
 include verify.mk
 include checks.mk
 include scan.mk
+include functional_eco.mk

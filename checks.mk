@@ -28,12 +28,12 @@ control-gate-proof:
 # The parasitics are the flow's 6_final.spef when it has written one.
 power-ratios:
 	python3 scripts/power_ratios.py --netlist $(RESULTS)/6_final.v --odb $(RESULTS)/6_final.odb \
-	  --out $(CHECKS_OUT)/power --threads 4
+	  --sdc $(SDC_DIR)/srx_chip.func.sdc --out $(CHECKS_OUT)/power --threads 4
 
 # CLOCK TREE
 # The routed database is used once it exists, else the one after clock tree synthesis.
 CLOCK_DB  = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb) $(RESULTS)/6_final.odb)
-CLOCK_SDC = constraints/srx_chip.func.sdc
+CLOCK_SDC = $(SDC_DIR)/srx_chip.func.sdc
 
 clock-tree:
 	test -f $(CLOCK_DB)
@@ -64,7 +64,7 @@ utilization: $(PLACED)
 # The hold false paths of the shift SDC's CROSSINGS section, each to be proved
 # deselected by test_mode and scan_en alone. The slow corner's Liberty files
 # give the cell functions, which are the same at every corner.
-SHIFT_SDC  = constraints/srx_chip.shift.sdc
+SHIFT_SDC  = $(SDC_DIR)/srx_chip.shift.sdc
 SHIFT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(foreach macro,RM_IHPSG13_2P_512x32 RM_IHPSG13_1P_512x64 RM_IHPSG13_1P_256x16, \

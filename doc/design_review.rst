@@ -12,10 +12,20 @@ writing it. They worked concrete cases through it in these areas:
 Each fault below was shown with a failing case and fixed in the plan.
 Rows 27 to 38 come from a second review of the clock and power sections,
 after the always-on branch, the memory gates, the host gate and the ECO's
-clock step were added. Of these, only row 29 is a fault of the design, and
-it is not fixed in release 1.1. We give
-for each the fix and the test or run that covers it. Run numbers (R06, R13)
-refer to the run records.
+clock step were added. Of these, only row 29 is a fault of the design. It
+was left in release 1.1 and is fixed by the functional ECO of release 1.2,
+together with row 23.
+
+Rows 39 to 49 come from a third review, by a reviewer who had no part in the
+work and was given only the requirements and the plan's sections on the
+detector control gate of release 1.1 and on the two fixes of release 1.2
+(their registers, clocks, resets, scan and test-mode behaviour, and
+constraints). The reviewer worked through transfers begun in reset, reset in
+mid-transfer, a transfer right after each reset, BIST from the pin and the
+register in a window and between bursts, and scan shift through the new
+registers. Several rows show text that the plan lacked, not a fault of the
+design, and the plan was completed there. We give for each the fix and the
+test or run that covers it. Run numbers (R06, R13) refer to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +202,8 @@ in the text.
    * - 23
      - A BIST run can start in mid-window, while a lane accesses its memory, and the datasheet of the memories forbids an access in the cycle before and after BIST_EN changes.
      - medium
-     - Not fixed. Each BIST run overwrites the memories and bursts that overlap BIST have no winner, but a corrupted first or last BIST access could still report a false fail. The memory models do not check the rule, and no test shows it.
-     - none, listed as a known weakness in the verification document (section "Coverage")
+     - Fixed in release 1.2 by a functional ECO. The BIST sequencer registers BIST_EN one edge after busy and starts the march two edges later, BIST_EN falls inside the drain two edges before busy, and the memory wrappers hold every functional enable low at the pins while busy is high. The run is two cycles longer (interface document, section "Memory BIST").
+     - bench ``bist`` of release 1.2, with memory models that corrupt an access in the cycle before or after a BIST_EN change: starts from the pin and the register inside a window and between bursts. It fails on the release 1.1 RTL (run record of release 1.2)
    * - 24
      - A lane tile depth of 313 um leaves the lane tiles emptier than the other regions when the area of a tile is estimated from the synthesis table.
      - low
@@ -222,8 +232,8 @@ in the text.
    * - 29
      - A transfer that starts while ``rst_n`` is low is decoded from the first SCLK edge after ``rst_n`` rises. A read of CTRL whose first edge comes in reset becomes a write of 0 to HYP_ENABLE.
      - medium
-     - Not fixed in release 1.1. The fix is a flag in the SPI target, cleared while ``rst_n`` is low and set by the falling edge of ``spi_cs_n``, that also holds the shift logic in reset, so that a transfer begun before ``rst_n`` rises is ignored to its end with ``spi_miso`` low. Test mode forces the flag. Until then the host must not start a transfer while ``rst_n`` is low.
-     - none. It was shown on copies of the SPI target in a separate simulation, and the bench, which is locked, has no such case. Listed as a known weakness in the verification document (section "Mutants")
+     - Fixed in release 1.2 by a functional ECO. A flag in the SPI target (``transfer_armed``), cleared while ``rst_n`` is low and set by the falling edge of ``spi_cs_n``, also holds the shift logic in reset, so that a transfer begun in reset, or cut by a reset, is ignored to its end with ``spi_miso`` low. Test mode forces the flag, and it stays out of the scan chains (plan, section "Test").
+     - bench ``resets`` of release 1.2: a CTRL read and a write whose first edges come in reset, ``rst_n`` pulsed low in mid-write, a transfer one core period after ``rst_n`` rises, and a normal transfer after an ignored one. It fails on the release 1.1 RTL (run record of release 1.2)
    * - 30
      - Registers behind the clk_afe write-side, root and hypothesis gates are reset synchronously and keep their power-up values, because those gates are shut through reset. A valid bit left at 1 gives a phantom push or memory write when RUN rises.
      - medium
@@ -269,3 +279,58 @@ in the text.
      - medium
      - No change. Only hypotheses enabled at the tip window of the burst are eligible in the winner select, and in locked mode that is LOCK_HYP alone (plan, section "Winner select"). The scores of gated lanes are masked, not cleared.
      - bench ``modes`` (locked on hypothesis 3 after search bursts won by hypothesis 0, reports from hypothesis 3) and ``locked``
+   * - 39
+     - In shift, the detector's control gate stays shut once the detector holds an idle state, because none of its change conditions is true. Its registers then lose shift edges and the chains through them break.
+     - high
+     - No change. ``u_control_gate`` takes ``test_mode`` on the test enable of its latch-based cell, as the root and hypothesis gates do, so it is open for the whole of test mode. The plan (section "Test") now names it with the other gates.
+     - scan shift simulation through the four chains on the final netlist of R36 and of release 1.2
+   * - 40
+     - The control gate is held open on ``rst_n``. A pulse shorter than half a core period never reaches its latch, and a release near a clock edge can let a short pulse through, so ``winner_ring`` leaves reset unknown.
+     - medium
+     - No change. The detector's reset input is the datapath reset, which the clk_core reset synchronizer asserts and releases on clock edges and which DP_RESET also drives. The hold-open term is therefore a clk_core signal that lasts at least two edges, and the plan (section "Gating") now says which reset it is.
+     - four-state reset check (``make xcheck``) and ``make control-gate-proof``, on R36 and on release 1.2
+   * - 41
+     - DP_RESET is a term of neither the control gate nor the root gate, so a DP_RESET in idle reaches no control register and ``winner_ring`` is never reloaded by it.
+     - medium
+     - No change. The hold-open term is the datapath reset, which DP_RESET asserts, and the root gate opens while the noise map is not valid, which DP_RESET also causes. The plan (section "Gating") now says so.
+     - bench ``resets`` (DP_RESET during traffic, reports after it checked against the model) and ``make control-gate-proof``
+   * - 42
+     - ``rst_n`` falling in mid-BIST clears busy, BIST_EN and BIST_MEN at once, in the cycle after a march access, and the memory gates then shut, so the idle edges around the BIST_EN change are lost.
+     - medium
+     - Not fixed. An asynchronous reset cannot keep the idle cycles. After any reset the noise map is written from NOISE_INIT, the first write of every window writes the product alone, and the profile snapshot is rewritten before the host can read it, so an access corrupted by the reset leaves no state that is read. The interface document (section "Memory BIST") states the exception.
+     - none, listed as a known weakness in the verification document (section "Coverage")
+   * - 43
+     - The plan does not say what DP_RESET or AFE_RESET does to a BIST run. If DP_RESET cleared the sequencer in mid-march, the BIST_EN rule would break as in row 42.
+     - medium
+     - No change. The interface document (section "Where requests meet") states that BIST runs on through DP_RESET, and the sequencer is reset by the core reset alone.
+     - none beyond the interface document and the RTL of the sequencer
+   * - 44
+     - A start while BIST_BUSY is high is not specified. Taken as a restart, it drops BIST_EN right after an access and delays ``bist_done``.
+     - medium
+     - No change. The interface document (section "Where requests meet") states that a start from either source while BIST runs is ignored.
+     - bench ``bist`` (a second start from the register while busy, run length checked to the cycle)
+   * - 45
+     - The outcome of a BIST run that overlaps a burst or a host profile read is not given, although the capture registers load march data.
+     - medium
+     - No change. The interface document (section "Where requests meet") states that bursts overlapping BIST are flagged invalid and have no winner, and that a ``PROFILE_DATA`` read during BIST returns zero without incrementing the address.
+     - bench ``bist`` (BIST from the register inside a tip window) and ``profile``
+   * - 46
+     - In shift the memory gates follow scan data while BIST_EN toggles with the chains, so the memories see accesses next to BIST_EN changes on every pattern.
+     - low
+     - No change. The memories' contents are not defined in test mode and their read data is forced to zero, so such an access changes nothing that a test observes. A BIST run in functional mode rewrites every word before it reads it.
+     - none beyond row 33
+   * - 47
+     - The ECO adds a register on clk_core to the BIST sequencer, and a careless stitch can leave two chains differing by two flops.
+     - low
+     - Fixed in the ECO script. Each new register goes into the shortest chain that holds a register on its own clock, next to the nearest such register. The plan (section "Test") says so.
+     - chain lengths in the ECO's log and the scan shift simulation through every chain on the release 1.2 netlist
+   * - 48
+     - No constraint is shown for the path from ``rst_n`` to the clear of the transfer flag, and the uncertain window around the rise of ``rst_n`` was stated on one side only.
+     - low
+     - The path is under the existing maximum delay of one core period from ``rst_n``, and sign-off times the flag's recovery against clk_cs in functional mode. The interface document now states that a transfer whose ``spi_cs_n`` falls within one core period before or after the rise of ``rst_n`` is served or ignored as a whole.
+     - sign-off timing of release 1.2 (recovery at ``transfer_armed``) and bench ``resets`` (a transfer one core period after ``rst_n`` rises)
+   * - 49
+     - The comments on the new clock on ``spi_cs_n`` give the wrong reasons for its period and for the shift-mode clock.
+     - low
+     - The comments now say that the one path from the flag is bounded by a maximum delay, so the period times nothing and is set to the core period that the specification's limits ask of every other functional clock, and that the shift-mode clock only keeps the flag's clock pin from being reported unclocked.
+     - sign-off checks ``sdc``, ``exceptions`` and ``constrained`` of release 1.2

@@ -184,11 +184,27 @@ Extra clocks after the last bit are ignored. ``spi_cs_n`` high holds the SPI
 shift logic in reset.
 
 While ``rst_n`` is low or the core reset synchronizer has not yet released the
-core, SPI requests are ignored: writes are lost and reads return zero. A
-request is made at the 8th rising edge of a read and the 40th of a write, so a
-transfer that starts in the first cycle after ``rst_n`` rises is served
-normally. The soft
+core, SPI requests are ignored: writes are lost and reads return zero. The soft
 resets in ``CTRL`` do not affect the SPI target or the registers.
+
+From release 1.2 the SPI target has a transfer flag, which is cleared while
+``rst_n`` is low and set when ``spi_cs_n`` falls. While the flag is clear the
+SPI shift logic is held in reset, so a transfer that overlaps ``rst_n`` low is
+ignored by the SPI target itself:
+
+- A transfer whose ``spi_cs_n`` falls while ``rst_n`` is low is ignored up to
+  the rise of ``spi_cs_n`` that ends it, even after ``rst_n`` has risen.
+- If ``rst_n`` falls during a transfer, the rest of that transfer is ignored,
+  even if ``rst_n`` rises again before ``spi_cs_n`` rises. A request already
+  made at the 8th or 40th rising edge meets the reset as in release 1.1.
+
+An ignored transfer (or its ignored part) makes no request, so it writes no
+register and has no read side effect, and ``spi_miso`` stays low until
+``spi_cs_n`` rises. The host must let ``spi_cs_n`` fall at least one core
+period (8.68 ns) after ``rst_n`` rises, and such a transfer is served
+normally, because the core leaves reset long before the request at the 8th
+rising edge. A transfer whose ``spi_cs_n`` falls within one core period
+before or after the rise of ``rst_n`` is either served or ignored as a whole.
 
 Registers
 ---------
@@ -521,13 +537,62 @@ a BIST run in test mode reports every memory as failed. Its result stays when
 ``test_mode`` falls again, until the next start or reset.
 
 A run has a fixed length. STATUS.BIST_BUSY rises and ``bist_done`` falls on
-one rising edge of ``osc_clk``, and 5,124 cycles later ``bist_done`` rises and
+one rising edge of ``osc_clk``, and 5,126 cycles later ``bist_done`` rises and
 BIST_BUSY falls on the same edge. From the pin, the first of these edges is the
 second after the edge that first samples ``bist_start`` high, so ``bist_done``
-rises 5,126 cycles after that edge. From the register, it is the edge after
-the write takes effect, so ``bist_done`` rises 5,125 cycles after the write
-takes effect and 5,126 to 5,133 cycles after the 40th rising edge of
-``spi_sclk``.
+rises 5,128 cycles after that edge. From the register, it is the edge after
+the write takes effect, so ``bist_done`` rises 5,127 cycles after the write
+takes effect and 5,128 to 5,135 cycles after the 40th rising edge of
+``spi_sclk``. These lengths apply from release 1.2, which adds two idle cycles
+at the start of a run. In release 1.1 the same figures were 5,124, 5,126 and
+5,125 cycles.
+
+From release 1.2 the run keeps the rule of the memory datasheet (IHP SG13G2
+SRAM datasheet, section on BIST mode) that no read, write or write-through is
+made in the cycle before and after BIST_EN changes. Counting rising edges of
+``osc_clk`` from the edge on which BIST_BUSY rises (edge 0), every port of
+every memory sees the following at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - BIST_EN
+     - MEN (functional)
+     - BIST_MEN
+   * - 1
+     - 0
+     - 0
+     - 0
+   * - 2 and 3
+     - 1
+     - 0
+     - 0
+   * - 4 to 5,123
+     - 1
+     - 0
+     - March C- accesses, one per edge (profile memory at addresses below 256 only)
+   * - 5,124
+     - 1
+     - 0
+     - 0
+   * - 5,125 and 5,126
+     - 0
+     - 0
+     - 0
+
+The memory clocks run at every edge from 1 to 5,126, so each memory sees
+BIST_EN change and the idle edges around it. The functional enables of the
+lanes, the detector and the host are held low at the pins for the whole of
+that span, wherever the burst stands when the run starts. At edge 0 a
+functional access issued before the start can still reach a memory. From edge
+5,127 on the memories are free for functional accesses again.
+
+A chip reset in the middle of a run ends it at once, without the idle edges,
+because the reset is asynchronous. The rule can then be broken for one
+access. After the reset the noise map is written from ``NOISE_INIT``, each
+window's first write stores the product alone and the profile snapshot is
+written again before the host can read it, so no corrupted word is read.
 
 Test mode
 ---------
@@ -544,6 +609,11 @@ chains shift on ``osc_clk``, ``afe_clk`` and ``spi_sclk`` at up to 25 MHz with
 ``scan_en`` high. The tester drives the three clocks in phase and holds
 ``rst_n`` high and ``spi_cs_n`` low, because the SPI shift registers are reset
 while ``spi_cs_n`` is high, in test mode as well.
+
+From release 1.2 the SPI target's transfer flag (section "SPI target") is
+forced set in test mode. The SPI shift logic is then reset by ``rst_n`` low or
+``spi_cs_n`` high alone, as in release 1.1, and a transfer that overlaps
+``rst_n`` low is not ignored in test mode. The flag is not in a scan chain.
 
 .. list-table::
    :header-rows: 1

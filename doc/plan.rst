@@ -451,8 +451,10 @@ controls, strobes, centroid, divider and peak tracker) are mostly single flops
 or change in every cycle of a pass, so they get no inferred gate. They sit
 behind a control gate (``u_control_gate``) under the root gate instead. Its
 enable is the OR of each register's own change condition, listed next to the
-gate with the names of the registers, and it is held open while ``rst_n`` is
-low because ``winner_ring`` has no reset. The latch of the gate sees the clock
+gate with the names of the registers, and it is held open while the
+detector's reset is asserted, because ``winner_ring`` has no reset. That reset
+is the datapath reset, which the clk_core reset synchronizer asserts and
+releases on clock edges and which DP_RESET also asserts. The latch of the gate sees the clock
 about 1.5 ns before the leaf flops, so the terms are register outputs and the
 decodes that the registers use already. The deepest is the step change
 (``step_next != step``). The pass time stays on the datapath clock, because it
@@ -557,6 +559,45 @@ Resets
 The SPI shift logic has no synchronizer. It is reset while ``spi_cs_n`` is high
 and released by the falling edge of ``spi_cs_n``, half an SCLK period or more
 before the first rising edge.
+
+From release 1.2 a transfer flag (``transfer_armed``) also holds the shift
+logic in reset. It is cleared asynchronously while ``rst_n`` is low and set by
+the falling edge of ``spi_cs_n``, so a transfer that began in reset, or that a
+reset cut, is ignored until ``spi_cs_n`` rises. Its clock is ``spi_cs_n``
+(clk_cs in the constraints), and its only load is the reset of the shift
+logic. The path from the flag to those resets is a crossing from clk_cs to
+clk_spi and is bounded to one core period, as the other crossings are. The
+release of ``rst_n`` reaches the flag under the bound of ``rst_n``, so a
+transfer may start one core period after ``rst_n`` rises.
+
+Test
+----
+
+In test mode the detector's control gate is open, like the root and
+hypothesis gates, because its latch-based cell takes ``test_mode`` on its test
+enable.
+
+Test mode forces the transfer flag set, so that the SPI shift logic sees
+``rst_n`` and ``spi_cs_n`` exactly as in release 1.1. The flag is kept out of
+the scan chains, because its clock is ``spi_cs_n``, which the tester holds low
+through shift. It would never see a shift edge and would break its chain. Its
+faults are left to the functional tests, since the forced flag hides it from
+every scan capture.
+
+The ECO of release 1.2 adds one register on clk_core, ``u_core.u_mbist.bist_en``.
+The ECO script puts each new register into the shortest chain that holds a
+register on the same clock gate, next to the nearest such register, so the
+chain lengths stay within one flop of each other.
+
+A BIST run owns all memories from the edge after it starts until its busy flag
+falls. From release 1.2 the memory wrappers hold the functional enables low at
+the pins for that whole span, and the sequencer leaves idle edges around each
+change of BIST_EN. BIST_EN rises one edge after busy, and the first march
+access follows two edges later. BIST_EN falls two edges after the last march
+access, inside the existing drain, two edges before busy falls. The memory
+clock gates stay open on busy rather than on BIST_EN, so the memories see
+those idle edges. The run is two cycles longer than in release 1.1 (interface
+document, section "Memory BIST").
 
 Operating modes
 ---------------

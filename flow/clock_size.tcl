@@ -62,7 +62,11 @@ proc size_tree_buffers { } {
       }
     }
   }
-  return [lsort -unique $buffers]
+  # The walk order is kept, because sorted handles follow memory addresses,
+  # which change from run to run, and a sizing round's result depends on the
+  # order in which it judges the buffers. Each net is visited once, so no
+  # buffer comes twice.
+  return $buffers
 }
 
 # The worst slow-corner slew on a buffer's output net.

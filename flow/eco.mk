@@ -20,7 +20,7 @@ ECO_TYP_LIBS = $(ECO_KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(ECO_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                $(ECO_SRAM_LIB)/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
 
-eco_inputs = flow/eco.mk flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_timing.tcl constraints/srx_chip.shift.sdc
+eco_inputs = flow/eco.mk flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_timing.tcl $(SDC_DIR)/srx_chip.shift.sdc
 
 .PHONY: eco eco-timing
 
@@ -38,6 +38,7 @@ eco: $(ECO_DB)
 # incremental route, since a repair that is tried and taken back still removes
 # the wires of the nets that it edited (seen when a round without edits
 # skipped the route: R22).
+ifneq ($(FLOW_VARIANT),eco)
 $(ECO_DB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	rm -f $@ $(@:.odb=_unchecked.odb) $(@:.odb=_round1.odb) $(@:.odb=_round2.odb)
 	SRX_ECO_EXTRACT_DB=$(abspath $<) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/before \
@@ -63,6 +64,7 @@ $(ECO_DB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(MAKE) --no-print-directory eco-timing ECO_TIMING_DB=$(@:.odb=_unchecked.odb) \
 	  || echo "ECO timing: misses remain after the hold ECO, see $(ECO_REPORTS)"
 	mv $(@:.odb=_unchecked.odb) $@
+endif
 
 # TIMING CHECK
 # One session for each mode and corner. Every session runs, and the target

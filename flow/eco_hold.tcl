@@ -501,7 +501,10 @@ if { $::env(SRX_ECO_ROUND) == 1 } {
 # round left the slow corner at -0.048 ns (a hold cell of the tree step
 # driving 115 fF from the detector's win_valid into the slot loop), which the
 # next two rounds carried to the GDS.
-if { $::env(SRX_ECO_ROUND) == 2 } {
+# Round 4 is the one repair after the functional ECO of release 1.2. It
+# repairs setup and hold as round 2 does, and leaves out the clock and net
+# steps of the first rounds, which the release database has been through.
+if { $::env(SRX_ECO_ROUND) == 2 || $::env(SRX_ECO_ROUND) == 4 } {
   set worst_setup 1e9
   foreach path [find_timing_paths -path_delay max -group_path_count 1] {
     set worst_setup [expr { min($worst_setup, [get_property $path slack]) }]
@@ -516,7 +519,7 @@ if { $::env(SRX_ECO_ROUND) == 2 } {
 # The last round leaves repair_timing out. In R24 its third round put one
 # delay cell on another path and then judged the worst path mended by 0.06 ns,
 # which the extraction after it did not show: the path was unchanged.
-if { $::env(SRX_ECO_ROUND) < 3 } {
+if { $::env(SRX_ECO_ROUND) < 3 || $::env(SRX_ECO_ROUND) == 4 } {
   log_cmd repair_timing -hold -hold_margin $::env(SRX_ECO_HOLD_MARGIN) \
     -setup_margin $::env(SRX_ECO_SETUP_MARGIN) -verbose
 }

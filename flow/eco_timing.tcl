@@ -19,7 +19,7 @@ if { ![file exists $spef] } {
 # DESIGN
 read_db $::env(SRX_ECO_DB)
 set ::clock_tree_built 1
-read_sdc constraints/srx_chip.$mode.sdc
+read_sdc $::env(SRX_SDC_DIR)/srx_chip.$mode.sdc
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

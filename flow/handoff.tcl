@@ -18,7 +18,7 @@ if { ![file exists $spef] } {
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/srx_chip.func.sdc
+read_sdc $::env(SRX_SDC_DIR)/srx_chip.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 

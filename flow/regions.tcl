@@ -117,7 +117,13 @@ proc add_read_strip { name inst halo } {
   foreach pin [read_pins $inst] {
     lappend cells {*}[read_chain $pin]
   }
-  set cells [lsort -unique $cells]
+  # Duplicates are dropped by name, because sorted handles follow memory
+  # addresses, which change from run to run, and the group keeps the order.
+  set unique [dict create]
+  foreach cell $cells {
+    dict set unique [$cell getName] $cell
+  }
+  set cells [dict values $unique]
   set box [$inst getBBox]
   if { [$inst getOrient] eq "R0" } {
     return [make_region $name {} $cells [$box xMin] [$box xMax] [expr { [$box yMin] - $halo }] -1]

@@ -139,16 +139,18 @@ foreach inst $flops {
 
 # Falling-edge groups come first, so that a chain only ever steps from a
 # falling to a rising edge, which is a half-cycle path and needs no lockup.
-# The rest run from north to south.
+# The rest run from north to south in the order of the floorplan. The order
+# is fixed rather than taken from the rough placement, where the clk_half and
+# clk_afe groups share the receiver's region and could swap between builds.
 set keyed {}
-dict for {key units} $groups {
-  set y 0
-  foreach unit $units {
-    set y [expr { $y + [lindex [[lindex $unit 0] getLocation] 1] }]
+foreach key {{clk_spi fall} {clk_spi rise} {clk_core rise} {clk_half rise} {clk_afe rise}} {
+  if { [dict exists $groups $key] } {
+    lappend keyed [list $key]
   }
-  lappend keyed [list $key [expr { [lindex $key 1] eq "fall" ? 0 : 1 }] [expr { -$y / [llength $units] }]]
 }
-set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+if { [llength $keyed] != [dict size $groups] } {
+  utl::error FLW 988 "Scan domains [dict keys $groups] are not all in the chain order."
+}
 
 # SERPENTINE ORDER
 # Strips run east-west from the north edge of the group and alternate in

@@ -10,6 +10,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# The ECO variant names its own design file, with the patched sources.
+DESIGN = os.environ.get("SRX_DESIGN", "design.json")
 OUT = os.path.join(ROOT, "build", "checks", "clock_stop")
 PROBE_TOP = "clock_probe"
 SRAM_CORE_FILES = ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
@@ -139,7 +141,7 @@ def run(command, seconds, log_path, what):
 
 
 def sources():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN)) as handle:
         design = json.load(handle)
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:

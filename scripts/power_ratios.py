@@ -12,6 +12,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# The ECO variant names its own design file, with the patched sources.
+DESIGN = os.environ.get("SRX_DESIGN", "design.json")
 RESULTS = os.path.join(ROOT, "build", "orfs", "results", "ihp-sg13g2", "srx_chip", "base")
 OUT = os.path.join(ROOT, "build", "checks", "power")
 SDC = os.path.join(ROOT, "constraints", "srx_chip.func.sdc")
@@ -235,7 +237,7 @@ def kit_paths(corner):
     stdcell, io, sram = CORNERS[corner]
     refs = os.path.join(pdk, "ihp-sg13g2", "libs.ref")
     platform_lib = os.path.join(flow, "platforms", "ihp-sg13g2", "lib")
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN)) as handle:
         macros = json.load(handle)["macros"]
     model_stdcell, model_io, _ = CORNERS["typical"]
     paths = {
@@ -256,7 +258,7 @@ def kit_paths(corner):
 
 
 def bench():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN)) as handle:
         design = json.load(handle)
     files = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
     missing = [name for name in files if not os.path.isfile(name)]

@@ -10,6 +10,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# The ECO variant names its own design file, with the patched sources.
+DESIGN = os.environ.get("SRX_DESIGN", "design.json")
 BENCH = "tests/xcheck/xcheck_tb.sv"
 BENCH_TOP = "xcheck_tb"
 DUT_SCOPE = "xcheck_tb.dut."
@@ -61,7 +63,7 @@ def tool(name):
 
 
 def source_files(replacements):
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN)) as handle:
         design = json.load(handle)
     files = [os.path.join(ROOT, name) for name in design["files"]]
     for replacement in replacements:
