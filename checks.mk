@@ -52,6 +52,7 @@ clock-tree:
 # UTILIZATION
 # Utilization is one of the floorplan checks, here run on the placed database so
 # that the repair buffers count. Only its utilization line decides the target.
+ifneq ($(FLOW_VARIANT),eco)
 utilization: $(PLACED)
 	mkdir -p $(CHECKS_OUT)/utilization
 	$(ORFS) vars OBJECTS_DIR=$(abspath $(CHECKS_OUT)/utilization) > /dev/null
@@ -59,6 +60,15 @@ utilization: $(PLACED)
 	  > $(CHECKS_OUT)/utilization/check_floorplan.log 2>&1; \
 	  grep -E '^(PASS|FAIL)  utilization ' $(CHECKS_OUT)/utilization/check_floorplan.log; \
 	  grep -q '^PASS  utilization ' $(CHECKS_OUT)/utilization/check_floorplan.log
+else
+# The ECO has no placement stage of its own: the base's placed utilization
+# is taken with the cell area that the ECO adds to the final database.
+utilization: $(RESULTS)/6_final.odb
+	mkdir -p $(CHECKS_OUT)/utilization
+	openroad -python -no_splash -exit scripts/eco_utilization.py $(BASE_RESULTS)/3_place.odb \
+	  $(BASE_RESULTS)/6_final.odb $< | tee $(CHECKS_OUT)/utilization/eco_utilization.log; \
+	  grep -q '^PASS  utilization ' $(CHECKS_OUT)/utilization/eco_utilization.log
+endif
 
 # SHIFT EXCEPTIONS
 # The hold false paths of the shift SDC's CROSSINGS section, each to be proved

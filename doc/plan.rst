@@ -933,3 +933,55 @@ The next tip pass starts no earlier than 951 cycles after the ring window ends
 cycles after the noise update. A burst period shorter than that gap delays
 the next tip pass behind the update, and the specification requires the
 6 us gap for that reason.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes the logic of release 1.1 by an ECO on its routed and
+filled database, not by a new layout. The RTL, bench and constraints of
+release 1.1 stay as they are, so that the base flow still builds that
+database, and every change is a patch in ``eco/`` that ``make eco-src``
+applies to a copy in the build folder. The ECO's database is the flow
+variant ``eco``, next to the base's.
+
+The steps are:
+
+- The patched RTL is synthesised with the base's script.
+- ``flow/eco_diff.py`` compares the two synthesised netlists. Registers,
+  latches, clock gates, memories and pads are anchors, matched by name. The
+  register-group gates that synthesis adds are known by the registers that
+  they clock, because a changed module renumbers them. Every other gate is
+  known by the function of its inputs down to the anchors. An anchor pin
+  whose cone differs in structure counts as changed only where its function
+  differs on 4,096 random input vectors, a quarter of them biased towards 0
+  and a quarter towards 1. This keeps out the modules that synthesis
+  restructured without a change of their RTL (the four NCOs, whose input to
+  ABC differs only in generated names). Sign-off's equivalence check of the
+  final netlist against the resynthesised one proves the result.
+- ``flow/eco_apply.tcl`` brings each changed cone into the database, built
+  from the new netlist where the database has no gate of the same function,
+  and sweeps the gates that no longer drive anything. The memory pins, the
+  clock-gate enables and the shift-logic resets are among the changed pins.
+- A new register takes the leaf clock net of the nearest release register
+  on the same clock gate and becomes a scan flop in the shortest chain that
+  holds such a register. New clock gates take ``scan_en`` on their test
+  enable, as the base joins them. The transfer flag has a clock of its own
+  and stays out of the chains (section "Test").
+- The fill cells are removed, the new cells start at the mean place of
+  their neighbours (a cell that drives clock pins next to those pins), slew,
+  capacitance and fanout are repaired on placement estimates, and the
+  legalizer places the new and resized cells with every other cell locked.
+  The nets whose pins changed are routed again incrementally, with antenna
+  repair, and the fill cells are put back.
+- One repair round on sign-off's extraction repairs setup and hold (round 4
+  of ``flow/eco_hold.tcl``), and each mode and corner is timed on the
+  extraction after it. The reports, the GDS, the seal ring and the fill then
+  follow as for the base.
+
+Sign-off's configuration ``signoff/srx_chip_eco.toml`` includes the same
+limits as the chip's, names the resynthesised netlist as ``files.synth``, and
+holds a ``[frozen]`` table against the base's final database. It keeps the
+ports, pin shapes and order, the outline, the place of every start cell and
+the clock tree, and lists by name each cell that the ECO removes and each
+new register or clock cell, with the reason. Its goals bound the cells added,
+removed, resized and moved and the nets routed again.

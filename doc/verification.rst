@@ -456,8 +456,9 @@ given in the interface document and checked in ``resets``, ``modes`` and
 ``bist``. A receiver FIFO overflow is made with op 0x08 in ``windows``, next to
 the bench's own check at twice the word rate in ``frame_errors``.
 
-Three weaknesses were found by reading the RTL and the constraints, and no
-bench run shows any of them:
+Three weaknesses were found by reading the RTL and the constraints. In
+release 1.1 no bench run showed any of them, and release 1.2 fixes the
+second:
 
 - The RTL uses ``WINDOW`` as it stands and does not sample it when the tip
   window opens, as the plan first said. The model refuses a ``WINDOW`` write
@@ -468,8 +469,8 @@ bench run shows any of them:
   is decoded from the first SCLK edge after the release, with a shifted
   header. A read of CTRL whose first edge came in reset became a write of 0
   to HYP_ENABLE in a simulation of copies of the SPI target (design review,
-  row 29). The bench has no such case, and the host must not start a
-  transfer while ``rst_n`` is low.
+  row 29). Release 1.2 ignores such a transfer to its end, and its bench
+  run ``resets`` has the cases (section "Release 1.2").
 - Many outcomes under "Where requests meet" in the interface document are read
   from the RTL and not exercised by a run. The integration notes list them
   under "Open items".
@@ -513,5 +514,69 @@ after BIST_EN changes. A BIST run started in mid-window can break that rule,
 because the lanes then access their memories in every cycle. Every BIST run
 overwrites the memories and bursts that overlap it have no winner, but a first
 or last BIST access that the memory corrupts could still report a false fail.
-The memory models do not check the rule, so no run shows it, and the RTL is
-not changed for it (design review, row 23).
+The memory models of release 1.1 do not check the rule, so no run shows it
+there. Release 1.2 keeps idle edges around every change of BIST_EN and holds
+the functional enables low at the pins for the whole run, and its bench runs
+on models that corrupt such an access (design review, row 23, and section
+"Release 1.2").
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the routed database of release 1.1. The
+RTL, bench and constraint changes are patches in ``eco/``, which
+``make eco-src`` applies to a copy, and the ECO's sign-off configuration
+points its design file at that copy. The bench's new cases went into the
+existing runs ``resets`` and ``bist``, because the bench already has twelve
+runs.
+
+Models of the three memories replace the kit's in the ECO's configuration.
+They behave as the kit's models and, on an access at the edge before, the edge
+of or the edge after a change of BIST_EN at the memory's own clock pin, they
+store or return the word inverted and print a line that starts with
+``SRAM GUARD``. An assertion in the RTL would not do, because the mutants and
+the netlist runs leave assertions out.
+
+Each new case was run once on the release 1.1 RTL with the patched bench and
+models, and on the patched RTL. The cases that can fail on release 1.1 do,
+and all pass on release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Release 1.1
+   * - ``resets``
+     - ``PROFILE_DATA`` read whose ``spi_cs_n`` falls in reset, ``rst_n`` rising before the first SCLK edge
+     - fails: ``spi_miso`` rises, and ``PROFILE_ADDR`` reads 1 instead of 0
+   * - ``resets``
+     - CTRL read whose first SCLK edge comes in reset
+     - fails: HYP_ENABLE reads 0x0 instead of 0xF (the read became a write of 0)
+   * - ``resets``
+     - CTRL write whose first two edges come in reset
+     - fails: IRQ_ENABLE reads 0x1F instead of 0x1
+   * - ``resets``
+     - SCORE_MIN write cut by a 20-cycle ``rst_n`` pulse after the 8th edge
+     - fails: HYP_ENABLE reads 0x5 instead of 0xF
+   * - ``resets``
+     - ID read and SCORE_MIN write with ``spi_cs_n`` falling 8.68 ns after ``rst_n`` rises, and a normal transfer after each ignored one
+     - passes, as it should: release 1.1 serves these too
+   * - ``bist``
+     - start from the pin in a tip window
+     - fails: ``bist_fail`` high, BIST_RESULT 0x6F, and the release 1.1 run length
+   * - ``bist``
+     - start from the register in a ring window
+     - fails: ``bist_fail`` high, BIST_RESULT 0x6F
+   * - ``bist``
+     - start from the pin between bursts
+     - fails: ``bist_fail`` high, BIST_RESULT 0x6F
+
+With the kit's models the same BIST cases on release 1.1 fail only on the run
+length, so the false fails come from the models' check of the datasheet rule.
+The release 1.1 run ``bist`` stops after five failures in its first part, so
+the table's BIST lines come from a copy of the bench that runs the new cases
+alone. No case covers a request already made at the 8th or 40th edge that then
+meets a reset, or test mode forcing the transfer flag. ``make xcheck`` and
+the power ratios load the kit's memory models, not the new ones.
+

@@ -77,6 +77,32 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     }
   }
 }
+# A new cell that drives clock pins goes next to them instead, so that its
+# output wire is short and the clock edge stays sharp.
+foreach inst $::eco_new_insts {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set sink [$other getInst]
+      if { $sink ne $inst && [[$other getMTerm] getName] eq "CLK" && [$other isInputSignal]
+           && ([dict exists $before_insts [$sink getName]] || [dict exists $placed $sink]) } {
+        lassign [$sink getLocation] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr count
+      }
+    }
+  }
+  if { $count > 0 } {
+    $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    dict set placed $inst 1
+  }
+}
 foreach inst $::eco_new_insts {
   if { ![dict exists $placed $inst] } {
     utl::error FLW 980 "New cell [$inst getName] has no placed neighbour."
@@ -332,11 +358,25 @@ foreach region [$block getRegions] {
   }
 }
 
+# ELECTRICAL REPAIR
+# New nets can carry far more load than the cone they replace (the shift
+# resets of the SPI target on one gate, BIST_EN to every memory), so slew,
+# capacitance and fanout are repaired as the first round of the hold ECO
+# does, on placement estimates with the flow's margins.
+set ::clock_tree_built 1
+read_sdc $::env(SRX_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+log_cmd repair_design -cap_margin 10 -slew_margin 10
+
 # PLACEMENT
-# Only the new cells move: every release cell is locked while the legalizer
-# runs, and gets its own status back afterwards.
+# Only new and resized cells move: every other release cell is locked while
+# the legalizer runs, and gets its own status back afterwards.
 foreach inst [$block getInsts] {
-  if { [dict exists $before_insts [$inst getName]] } {
+  set name [$inst getName]
+  if { [dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -350,7 +390,8 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ROUTE
-# A net is routed again if its pins changed or one of its cells is new.
+# A net is routed again if its pins changed or one of its cells is new,
+# resized or moved.
 set touched [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -359,6 +400,19 @@ foreach net [$block getNets] {
   }
   if { ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net] } {
     dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 1] eq [$inst getLocation]
+       && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
   }
 }
 set destroyed 0
@@ -414,8 +468,6 @@ foreach inst $::eco_new_insts {
 close $stream
 
 write_db $::env(SRX_ECO_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SRX_SDC_FILE)
 write_sdc $::env(SRX_ECO_SDC)
 utl::report [format "Functional ECO: %d cells added, %d swept, %d registers stitched, %d antenna rounds, %.1f min." \
   [llength $::eco_new_insts] $swept $stitched $antenna_rounds [expr { ([clock seconds] - $start) / 60.0 }]]

@@ -312,7 +312,7 @@ def main():
         nonlocal new_nets
         new_nets += 1
         variable = f"n{new_nets}"
-        lines.append(f"set {variable} [odb::dbNet_create $block {tcl_word('eco_' + plain(eco_net.getName()))}]")
+        lines.append(f"set {variable} [odb::dbNet_create $block {tcl_word('eco_' + eco_net.getName())}]")
         return "$" + variable
 
     def map_net(eco_net):
@@ -368,7 +368,7 @@ def main():
         new_cells.append((plain(inst.getName()), inst.getMaster().getName()))
         lines.append(
             f"set {variable} [odb::dbInst_create $block [$db findMaster {inst.getMaster().getName()}] "
-            f"{tcl_word('eco_' + plain(inst.getName()))}]"
+            f"{tcl_word('eco_' + inst.getName())}]"
         )
         lines.append(f"lappend ::eco_new_insts ${variable}")
         lines.append(f"[${variable} findITerm {output.getMTerm().getName()}] connect {output_net}")

@@ -49,14 +49,20 @@ name = ["u_pad_afe_gain_2/pad", "u_pad_afe_gain_1/pad", "u_pad_afe_gain_0/pad", 
 reason = "output pads drive the board's 10 pF; their Liberty slew and capacitance limits are below it, and their tables cover it"
 
 # MEMORIES
+# The bench's models of release 1.2 behave as the kit's and corrupt an access
+# on the edge before, of or after a change of BIST_EN, which the memories'
+# datasheet forbids.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
@@ -64,6 +70,12 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 reason = "the SPI shift logic runs only on spi_sclk, which stops between transfers, so rst_n holds it in reset with spi_cs_n high and spi_cs_n falling releases it, timed as recovery on spi_cs_n; bench resets makes an access right after rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.transfer_armed", "spi_cs_n"]
+to = ["u_core.u_spi.*"]
+reason = "spi_cs_n and the transfer flag that its falling edge sets release the SPI shift resets at least half an SCLK period before the first rising edge, bounded by one core period from clk_cs; the flag is cleared only by rst_n, asynchronously; bench resets starts transfers in reset and one core period after it"
 
 [[crossing]]
 scheme = "reset"
@@ -129,3 +141,40 @@ workload = "test=workload"
 # unchecked.
 [decks]
 extra_rules = false
+
+# FROZEN
+# The start is release 1.1's final database, rebuilt by the base flow. The ECO
+# keeps the ports, pin shapes and order, the outline, the place of every start
+# cell it does not remove, and the clock tree apart from the new registers.
+[frozen]
+start = "build/orfs/results/ihp-sg13g2/srx_chip/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO TARGETS
+# The patch adds about 60 cells and the electrical and timing repair a few
+# dozen buffers. Many more would mean that cones which did not change were
+# copied.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# The sweep removes the gates and buffers of the replaced cones only.
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+# Only cells that the repair resizes may move, inside their rows.
+[[goal]]
+figure = "cells_moved"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+# Nets whose pins changed, those of new, resized or moved cells, and the few
+# that their detailed route pushes aside.
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
