@@ -371,6 +371,54 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 log_cmd repair_design -cap_margin 10 -slew_margin 10
 
+# FANOUT ON CLOCK NETS
+# The repair leaves alone the nets that a clock reaches, such as the shift
+# resets of the SPI target, which spi_cs_n gates and which now hang on one new
+# gate. Each new net with more loads than the fanout bar gets a buffer for
+# every eight loads, taken in order along the row.
+set fanout_bar 8
+set fanout_buffers 0
+foreach inst [concat $::eco_new_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if { [$other isInputSignal] } {
+        lassign [[$other getInst] getLocation] x y
+        lappend loads [list $x $y $other]
+      }
+    }
+    if { [llength $loads] <= $fanout_bar } {
+      continue
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for { set first 0 } { $first < [llength $loads] } { incr first $fanout_bar } {
+      set group [lrange $loads $first [expr { $first + $fanout_bar - 1 }]]
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_fanout$fanout_buffers]
+      set branch [odb::dbNet_create $block eco_fanout_net$fanout_buffers]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y pin
+        $pin disconnect
+        $pin connect $branch
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_new_insts $buffer
+      incr fanout_buffers
+    }
+  }
+}
+utl::report "Fanout buffers on new nets: $fanout_buffers"
+
 # PLACEMENT
 # Only new and resized cells move: every other release cell is locked while
 # the legalizer runs, and gets its own status back afterwards.

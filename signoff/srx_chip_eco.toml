@@ -149,6 +149,12 @@ extra_rules = false
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/srx_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The clock tree gains the two new registers, the inverter that clocks the
+# transfer flag on the falling edge of spi_cs_n, and that pin's pad, which
+# now drives a clock.
+except = ["u_core.u_mbist.bist_en$_DFFE_PN0P_", "u_core.u_spi.transfer_armed$_DFF_NN0_", "eco_u_core.u_spi._346_",
+          "u_pad_spi_cs_n"]
+reason = "the ECO adds these registers and the flag's clock inverter to the tree"
 
 # ECO TARGETS
 # The patch adds about 60 cells and the electrical and timing repair a few
