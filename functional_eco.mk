@@ -38,6 +38,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/1_synth.odb $(BASE_RESULTS)/1_synth.odb $(BAS
 	  --routed $(BASE_RESULTS)/6_final.odb --liberty $(ECO_LIBERTY) \
 	  --tcl $(RESULTS)/5_1_eco_patch.tcl --summary $(REPORTS)/5_1_eco_patch.json
 	SRX_ECO_START=$(abspath $(BASE_RESULTS)/6_final.odb) SRX_ECO_PATCH=$(abspath $(RESULTS)/5_1_eco_patch.tcl) \
+	  SRX_ECO_START_SPEF=$(abspath $(BASE_RESULTS)/5_4_eco/after/slow.spef) \
 	  SRX_ECO_ODB=$(abspath $@) SRX_ECO_SDC=$(abspath $(@:.odb=.sdc)) \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 

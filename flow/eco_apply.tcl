@@ -12,6 +12,39 @@ set ::block [ord::get_db_block]
 set block $::block
 set db [ord::get_db]
 
+# NETS OVER THEIR LIMITS
+# The repair below may change only the ECO's own nets and the nets that are
+# already over a slew or capacitance limit on the extraction of the
+# start database. Elsewhere it would work from placement estimates on nets
+# that the base's hold ECO sized on the extraction, and in R38 it put a
+# sg13g2_buf_1 on a detour of 800 um that the extraction then found at
+# 411 fF.
+set ::clock_tree_built 1
+read_sdc $::env(SRX_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(SRX_ECO_START_SPEF)
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set listed [sta::redirect_string_end]
+set over_limit [dict create]
+foreach line [split $listed \n] {
+  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} [string trim $line] -> pin_name] } {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if { $pin eq "" } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net ne "NULL" && ![string match u_pad_* $pin_name] } {
+    dict set over_limit [$net getName] 1
+  }
+}
+puts "Nets over a limit on the start extraction: [dict size $over_limit]"
+foreach name [dict keys $over_limit] {
+  puts "  $name"
+}
+
 remove_fillers
 set before_insts [dict create]
 foreach inst [$block getInsts] {
@@ -363,13 +396,26 @@ foreach region [$block getRegions] {
 # resets of the SPI target on one gate, BIST_EN to every memory), so slew,
 # capacitance and fanout are repaired as the first round of the hold ECO
 # does, on placement estimates with the flow's margins.
-set ::clock_tree_built 1
-read_sdc $::env(SRX_SDC_FILE)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+set held {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net getSigType] ne "SIGNAL" || [dict exists $over_limit $name] } {
+    continue
+  }
+  if { ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net] } {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held $net
+}
+utl::report "Nets held out of the electrical repair: [llength $held]"
 log_cmd repair_design -cap_margin 10 -slew_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # FANOUT ON CLOCK NETS
 # The repair leaves alone the nets that a clock reaches, such as the shift

@@ -151,10 +151,17 @@ start = "build/orfs/results/ihp-sg13g2/srx_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The clock tree gains the two new registers, the inverter that clocks the
 # transfer flag on the falling edge of spi_cs_n, and that pin's pad, which
-# now drives a clock.
+# now drives a clock. The other names are the cells that the sweep removes:
+# the gates of the replaced cones in the BIST sequencer and the SPI target,
+# and the buffers and hold cells that drove only them (listed in the ECO's
+# report 5_2_route_eco_cells.txt).
 except = ["u_core.u_mbist.bist_en$_DFFE_PN0P_", "u_core.u_spi.transfer_armed$_DFF_NN0_", "eco_u_core.u_spi._346_",
-          "u_pad_spi_cs_n"]
-reason = "the ECO adds these registers and the flag's clock inverter to the tree"
+          "u_pad_spi_cs_n",
+          "fanout7085", "fanout7086", "fanout7087", "fanout7088", "fanout7089", "fanout7090",
+          "fanout7091", "hold8571", "hold8572", "load_slew7104", "u_core.u_mbist._422_", "u_core.u_mbist._423_",
+          "u_core.u_mbist._424_", "u_core.u_mbist._714_", "u_core.u_mbist._747_", "u_core.u_mbist._748_", "u_core.u_spi._320_", "wire7099",
+          "wire7101", "wire7102", "wire7106", "wire7107"]
+reason = "the ECO adds these registers and the flag's clock inverter to the tree, and removes the gates and buffers of the cones that it replaces"
 
 # ECO TARGETS
 # The patch adds about 60 cells and the electrical and timing repair a few
