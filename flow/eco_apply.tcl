@@ -417,6 +417,32 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# A net over its limit only on the extraction looks well within it on the
+# estimates, so the repair leaves it. Its driver takes the next size instead
+# (R38: a slice score flop at 305 fF against 300 fF).
+set upsized 0
+foreach name [dict keys $over_limit] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size] } {
+      continue
+    }
+    set bigger [$db findMaster ${base}_[expr { 2 * $size }]]
+    if { $bigger eq "NULL" || [lsearch -glob $::env(DONT_USE_CELLS) ${base}_[expr { 2 * $size }]] >= 0 } {
+      utl::warn FLW 986 "No larger cell than $master for the driver of $name."
+      continue
+    }
+    $driver swapMaster $bigger
+    utl::report "Driver [$driver getName] of $name: $master to [$bigger getName]"
+    incr upsized
+  }
+}
+
 # FANOUT ON CLOCK NETS
 # The repair leaves alone the nets that a clock reaches, such as the shift
 # resets of the SPI target, which spi_cs_n gates and which now hang on one new
@@ -440,6 +466,21 @@ foreach inst [concat $::eco_new_insts] {
     if { [llength $loads] <= $fanout_bar } {
       continue
     }
+    # A sg13g2_buf_8 at the loads' centre drives the group buffers, so that
+    # the new gate sees one short load.
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set sum_x [expr { $sum_x + [lindex $load 0] }]
+      set sum_y [expr { $sum_y + [lindex $load 1] }]
+    }
+    set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_fanout_root$fanout_buffers]
+    set trunk [odb::dbNet_create $block eco_fanout_trunk$fanout_buffers]
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $trunk
+    $root setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+    $root setPlacementStatus PLACED
+    lappend ::eco_new_insts $root
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
     for { set first 0 } { $first < [llength $loads] } { incr first $fanout_bar } {
       set group [lrange $loads $first [expr { $first + $fanout_bar - 1 }]]
@@ -454,7 +495,7 @@ foreach inst [concat $::eco_new_insts] {
         set sum_x [expr { $sum_x + $x }]
         set sum_y [expr { $sum_y + $y }]
       }
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $trunk
       [$buffer findITerm X] connect $branch
       $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
       $buffer setPlacementStatus PLACED
