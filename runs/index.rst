@@ -422,6 +422,28 @@ Runs
      - 0.672
      - 34,474 synthesized
      - detector control gate, release 1.1
+   * - R37
+     - 4296f8b
+     - flow from a clean clone, a repeat of R36
+     - -0.049 (func, slow, the flow's own timing)
+     - not timed at sign-off
+     - +0.047 (the flow's own timing)
+     - 0
+     - not run
+     - 0.675
+     - 34,474 synthesized
+     - parts from R36 at the clock tree (``r37_repeat_build.rst``)
+   * - R38
+     - af80bb9 (base), 5c73016 (ECO)
+     - base from a clean clone, functional ECO on its final database; ``make signoff`` and ``make signoff-release``
+     - ECO_WNS
+     - 0
+     - ECO_HOLD
+     - 0
+     - ECO_DRC
+     - ECO_AREA
+     - 34,474 and 34,453 synthesized (base, ECO)
+     - release 1.2 (``r38_eco_release.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
 R24, R28 to R31 and R33 to R36 (extracted parasitics, one corner a session), the hold ECO's own timing

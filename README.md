@@ -18,46 +18,46 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is the run R36 (`runs/r36_control_gate_release.rst`): the flow
-at 8db0874 from a clean clone, then `make signoff` and `make
-signoff-release` at 84081f7, which adds only this run's figures. `make
-signoff` gave
+Release 1.2 is the run R38 (`runs/r38_eco_release.rst`): release 1.1 rebuilt
+from a clean clone with a repeatable flow, and on its final database the
+functional ECO that fixes two faults of the design. A SPI transfer that
+starts while `rst_n` is low is now ignored to its end (design review, row
+29), and BIST keeps the memories' datasheet rule of no access in the cycle
+before or after BIST_EN changes (row 23), which makes a run two cycles longer.
+The changes are patches in `eco/`, since the RTL, bench and constraints of
+release 1.1 are frozen, and the ECO is a script on the routed database
+(plan, section "Functional ECO of release 1.2").
 
-    SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+STATUSRUN
 
-and every project check passed, the power ratios among them (locked 43.7%,
-idle 9.1%). The design is still **not signed off**. Sign-off's routing
-top-layer item stays open under a `tool:` row, because the check counts the 40
-port pins on the bond pads (TopMetal2) as signal routing. `make route-layers`
-finds no signal wire off Metal1 to Metal5 and stands in for it. With the
-release bars that open row counts as a failure, so `make signoff-release`
-gives SIGNOFF FAIL with routing as its only failed check. The tag `v1.1`
-marks 84081f7.
+What release 1.2 closes:
 
-Release 1.1 closes, against R31 and release 1.0:
-
-- setup, hold and port skew at every corner in both modes (R31 missed setup
-  by 0.055 ns and port skew by 0.23 ns), with an ECO step that brings the
-  chain heads to the mean clock arrival;
-- the locked power ratio, 43.7% against 45% (R31: 46.0%), with the host gate
-  and the detector control gate;
-- SPI input timing of a mode 0 host, counted from the falling edge, and the
-  shift-mode hold at `spi_mosi` that this left, now repaired by the flow
-  (`runs/r35_shift_hold_signoff.rst`);
-- the memory pins near their Liberty limits, buffered by the ECO.
+- review rows 23 and 29, each with bench cases that fail on the release 1.1
+  RTL and pass on the patched RTL (verification document, section "Release
+  1.2");
+- two builds of one commit now agree: the clock sizing sorted odb handles,
+  whose order follows memory addresses, so R36 could not be rebuilt and its
+  repeat R37 missed setup by 0.049 ns (`runs/r37_repeat_build.rst`);
+- a review of the detector control gate and of the ECO's fixes (rows 39 to
+  49), which completed the plan and fixed the chain placement of new
+  registers;
+- a layout picture that shows the macros, the units and the placed cells,
+  and a close-up of lane tile 0 with its memory (`runs/lane_tile.png`).
 
 What stays open:
 
-- the routing top-layer item, under its `tool:` row;
-- the kit's extra DRC rules, which this configuration leaves out;
-- an SPI transfer that starts while `rst_n` is low is decoded with a shifted
-  header (`doc/design_review.rst`, row 29), a fault of the design that is not
-  fixed;
-- the slow-corner setup margin is thin (+0.016 ns in R36, +0.006 ns in R35);
+- the routing top-layer item of both configurations, under `tool:` rows;
+- in release 1.1's rebuilt database one flop output at 304.8 fF against
+  300 fF, a pending row of `srx_chip`; the ECO'd chip mends it;
+- the kit's extra DRC rules, which the configurations leave out;
+- a chip reset in the middle of a BIST run can still break the BIST_EN rule
+  for one access (review row 42);
 - one bench mutant in the divider's `active` term survives; it changes power
   only, and the control-gate proof catches it.
 
-Release 1.0 is commit 5b830fa (R24, `runs/r24_release.rst`).
+The other machine's clean build of release 1.1 was not repeated here, so
+whether builds on different machines now agree is not known. Releases 1.1
+and 1.0 are the tags `v1.1` (R36) and commit 5b830fa (R24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
