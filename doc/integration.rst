@@ -235,8 +235,10 @@ running. The power-up sequence is:
 1. Bring up VDD and IOVDD with ``rst_n`` low, ``osc_clk`` running,
    ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high.
 2. Release ``rst_n``. The core leaves reset two core cycles later and
-   ``afe_conv_clk`` starts. An SPI transfer that starts in the first cycle
-   after ``rst_n`` rises is already served.
+   ``afe_conv_clk`` starts. An SPI transfer whose ``spi_cs_n`` falls one
+   core period or more after ``rst_n`` rises is served. From release 1.2 a
+   transfer whose ``spi_cs_n`` fell while ``rst_n`` was low, or that a reset
+   cut, is ignored to its end, so the host should repeat it.
 3. The datapath initialises the noise map and then sets
    STATUS.NOISE_VALID. A burst that opens before that has no winner.
 4. Write the settings, then ``CTRL`` with AFE_RUN set. ``afe_run`` rises at
@@ -371,15 +373,17 @@ BIST runs March C- over all six memories, and it can be started two ways:
   ``bist_start``, ``bist_done`` and ``bist_fail`` alone.
 
 ``test_mode`` must be low, because with it high the memories read zero and
-all of them are reported failing. A run from the pin ends 5,126 cycles after
-the edge that samples ``bist_start`` (interface document, "Memory BIST"), and
+all of them are reported failing. A run from the pin ends 5,128 cycles after
+the edge that samples ``bist_start`` in release 1.2, and 5,126 in release 1.1
+(interface document, "Memory BIST"), and
 the bench checks that length on every run. BIST overwrites all memories, bursts that overlap it have no winner, and
 the noise map is initialised again afterwards.
 
 The datasheet of the memories forbids an access in the cycle before and after
-BIST_EN changes, which a start in the middle of a window breaks (design
-review, row 23). A tester that keeps RUN low and waits for NOISE_VALID before
-it starts BIST avoids the window case.
+BIST_EN changes. In release 1.1 a start in the middle of a window breaks it
+(design review, row 23), and a tester that keeps RUN low and waits for
+NOISE_VALID before it starts BIST avoids that case. Release 1.2 keeps idle
+edges around every change of BIST_EN wherever the run starts.
 
 Power and IR drop
 -----------------

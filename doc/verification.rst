@@ -580,3 +580,10 @@ alone. No case covers a request already made at the 8th or 40th edge that then
 meets a reset, or test mode forcing the transfer flag. ``make xcheck`` and
 the power ratios load the kit's memory models, not the new ones.
 
+On the patched RTL (R38) the mutant check catches 28 of 30 and 18 of 20,
+with the ECO's configuration drawing its own mutants. The survivors are a
+constant bit in the slot loop's negation (``negate_b_next``), the root gate's
+enable stuck at 1, which changes power only, and the divider's ``active``
+term, which the control-gate proof catches. No better test was written for
+the first two in release 1.2, so both are listed here as misses.
+

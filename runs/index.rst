@@ -436,13 +436,13 @@ Runs
    * - R38
      - af80bb9 (base), 5c73016 (ECO)
      - base from a clean clone, functional ECO on its final database; ``make signoff`` and ``make signoff-release``
-     - ECO_WNS
+     - +0.049 (func, slow; base +0.054)
      - 0
-     - ECO_HOLD
+     - +0.032 (func and shift, fast)
      - 0
-     - ECO_DRC
-     - ECO_AREA
-     - 34,474 and 34,453 synthesized (base, ECO)
+     - 0 (main rules and density); LVS clean
+     - 0.672
+     - 34,474 and 34,433 synthesized (base, ECO)
      - release 1.2 (``r38_eco_release.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,

@@ -94,14 +94,108 @@ resets of the SPI target. It built 55 gates and 57 nets from the new netlist.
 Sign-off
 --------
 
-SIGNOFF
+The last ``make signoff NUM_CORES=8`` ran in the clone at 5abb8d1 from 04:49
+to 05:15, on the built files of the ECO's commit 5c73016 (5abb8d1 adds the
+recorded figures, the pictures, one frozen exception and two pending rows).
+``make signoff-release`` ran beside it from 04:50 to 05:15. As printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN srx_chip (not signed off): 28 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN srx_chip_eco (not signed off): 29 passed; open: routing, electrical; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL srx_chip_eco (not signed off): 29 passed; failed: routing, electrical; not applicable: rebuilt, levels, faults
+
+The last line is the release run. Both record checks passed (17 of 17
+items), the ECO's frozen check passed (7 of 7, with 23 placement and 4 clock
+tree exceptions), and its goals passed (8 of 8): 86 cells added, 22 removed,
+1 resized, 1 moved and 292 nets routed again. Equivalence of the final
+netlist with the resynthesised one, the RTL comparison, gate-level simulation
+(24 of 24), DRC with density and LVS passed. Every project check passed on
+the ECO'd chip: scan shift through the four chains (1,221, 1,222, 1,222 and
+1,222 flops), the scan faults, the power ratios (locked 43.6%, idle 9.0%),
+clock tree, utilization (53.5%), routing layers, gated share, four-state
+reset, clock stop, the control-gate proof and the shift-exception proof.
+The hand-off reports passed. The ECO's utilization script was seen to fail
+on a database with another core (a synthesised one), as it must.
+
+The ECO's open electrical item, as printed:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_fanout_root0/A 4.019 ns (at most 2.507), eco_u_core.u_spi._323_/Y 4.004 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst eco_u_core.u_spi._323_/Y 315.4 fF (at most 300)
+
+The new sg13g2_and3_1 of the SPI shift resets starts at the mean place of its
+inputs, close to the ``spi_cs_n`` pad, and the buffer trunk that it drives
+sits at the centre of its 46 loads, so the gate drives a long wire. The fix is
+to place the gate next to its trunk or to give it the next size. It was not
+run again, because a further ECO run and sign-off did not fit before this
+release, and both items stand in ``signoff/pending`` with their figures.
 
 Before and after
 ----------------
 
-TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R36 (release 1.1)
+     - R38, release 1.2
+   * - Setup, func slow, at sign-off
+     - +0.016 ns
+     - +0.049 ns
+   * - Hold at sign-off
+     - +0.035 ns
+     - +0.032 ns
+   * - Setup, func typical and fast; shift slow, typical and fast (the flow's timing)
+     - +3.30, +3.56; +2.92, +3.81, +3.79 ns
+     - +3.06, +3.40; +2.92, +3.81, +3.79 ns
+   * - Synthesised cells
+     - 34,474
+     - 34,433
+   * - Cell area
+     - 671,573 um2
+     - 671,640 um2
+   * - Timed and excepted endpoints
+     - 22,233 and 613
+     - 22,237 and 703 (the new clock on ``spi_cs_n`` and its exceptions)
+   * - Timing exceptions
+     - 26
+     - 28
+   * - Locked and idle power ratios
+     - 43.7%, 9.1%
+     - 43.6%, 9.0% (8.633 of 19.810 mW)
+   * - Power at full load (sign-off's workload)
+     - 25.32 mW
+     - 25.40 mW
+   * - Scan chains
+     - 1,221, 1,222, 1,221, 1,222 flops
+     - 1,221, 1,222, 1,222, 1,222 flops
+   * - Utilization (placed, with the ECO's cells)
+     - 53.4%
+     - 53.5%
+   * - BIST run, start to ``bist_done``
+     - 5,124 cycles
+     - 5,126 cycles
 
 Misses and what was not checked
 -------------------------------
 
-MISSES
+- Open in sign-off: the routing top-layer item of both configurations
+  (``tool:`` rows), the base's 304.8 fF pin and the ECO's shift-reset gate.
+- Three mutants survive on the patched RTL, against one in R36: a constant
+  bit in the slot loop's negation (``slot_loop.sv``, ``negate_b_next``), the
+  root gate's enable stuck at 1, and the divider's ``active`` term. The
+  draw of the ECO's configuration differs from the base's. No better tests
+  were written for the first two in this run.
+- The port skew at the port registers rose from 0.097 ns (R36, func) to
+  0.434 ns, still under the 0.5 ns bar. It was not traced.
+- The new flag's register is out of the chains, and a stuck-at-1 fault on it
+  is not tested by scan or by the bench.
+- A chip reset in mid-BIST can still break the BIST_EN rule for one access
+  (review row 42).
+- The kit's extra DRC rules were not run. The per-unit power table was not
+  made again. No build on another machine was made, so the spread between
+  machines after the fix is not known; the clock stage of R38 and a one-thread rerun of
+  that stage with the fixed order from R36's placement gave the same 1,054
+  hold buffers.

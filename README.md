@@ -28,7 +28,24 @@ The changes are patches in `eco/`, since the RTL, bench and constraints of
 release 1.1 are frozen, and the ECO is a script on the routed database
 (plan, section "Functional ECO of release 1.2").
 
-STATUSRUN
+`make signoff` from the clean clone, at 5abb8d1 (which adds only the
+recorded figures, the pictures and two pending rows to the ECO's commit
+5c73016), gave
+
+    SIGNOFF OPEN srx_chip (not signed off): 28 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN srx_chip_eco (not signed off): 29 passed; open: routing, electrical; not applicable: rebuilt, levels, faults
+
+and every project check passed on the ECO'd chip, the power ratios among them
+(locked 43.6%, idle 9.0%), as did the hand-off reports. Both record checks
+passed. `make signoff-release` on the ECO's configuration gave SIGNOFF FAIL
+with routing and electrical as its failures, because the release bars fail
+every open row. The design is **not signed off**. Besides the routing
+top-layer `tool:` row of each configuration, one item is open in each: in
+release 1.1's rebuilt database a flop output at 304.8 fF against 300 fF, and
+in the ECO'd chip the new gate of the SPI shift resets at 4.0 ns of slew and
+315 fF against 2.5 ns and 300 fF, because the ECO placed it near the
+``spi_cs_n`` pad, away from the buffer trunk that it drives. The fix (the
+gate next to its trunk, or one size up) is known and was not run again.
 
 What release 1.2 closes:
 
@@ -49,11 +66,17 @@ What stays open:
 - the routing top-layer item of both configurations, under `tool:` rows;
 - in release 1.1's rebuilt database one flop output at 304.8 fF against
   300 fF, a pending row of `srx_chip`; the ECO'd chip mends it;
+- in the ECO'd chip the slew and load of the new SPI shift-reset gate,
+  pending rows of `srx_chip_eco`;
+- three bench mutants survive on the patched RTL (28 of 30 and 18 of 20):
+  a constant bit in the slot loop's negation, the root gate's enable stuck
+  at 1 (power only), and the divider's `active` term (power only, caught by
+  the control-gate proof);
 - the kit's extra DRC rules, which the configurations leave out;
 - a chip reset in the middle of a BIST run can still break the BIST_EN rule
   for one access (review row 42);
-- one bench mutant in the divider's `active` term survives; it changes power
-  only, and the control-gate proof catches it.
+- the port skew at the port registers rose to 0.434 ns against the 0.5 ns
+  bar (R36: 0.097 ns in functional mode), which was not traced.
 
 The other machine's clean build of release 1.1 was not repeated here, so
 whether builds on different machines now agree is not known. Releases 1.1
@@ -61,36 +84,38 @@ and 1.0 are the tags `v1.1` (R36) and commit 5b830fa (R24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R36 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.016 ns | R36 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.30, +3.56; +2.92, +3.81, +3.79 ns | R36 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.106, +0.072, +0.035 ns | R36 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.097 and 0.280 ns | R36 |
-| Clock slew at typical | 150 ps | 110.8 ps | R36 |
-| Capacitance and slew against the cells' limits | none over | none over, every corner | R36 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R36 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R36 |
-| Core utilization | 52% | 53.4% after placement | R36 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R38 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.049 ns (release 1.1 rebuilt: +0.054 ns) | R38 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.06, +3.40; +2.92, +3.81, +3.79 ns (the flow's timing on the extraction) | R38 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.061, +0.042, +0.032 ns | R38 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.434 ns, the worst that sign-off reports | R38 |
+| Clock slew at typical | 150 ps | 109.5 ps | R38 |
+| Capacitance and slew against the cells' limits | none over | two pins over at the new SPI shift-reset gate (4.0 ns, 315 fF), pending | R38 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R38 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R38 |
+| Core utilization | 52% | 53.5%: 53.4% after placement, with the ECO's 1,100 um2 | R38 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% | R36 |
-| Cells | about 32,000 planned | 34,474 after synthesis, 44,462 routed | R36 |
-| Idle standard-cell power against full load | at most 15% | 9.1% | R36 |
-| Locked standard-cell power against full load | at most 45% | 43.7% (8.600 of 19.672 mW) | R36 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.12% on VDD (1.42 mV), 0.11% on VSS (1.31 mV) | R36 |
-| Clock arrival of clk_core registers, slow corner | no bar | 3.59 to 5.67 ns for the middle 98% | R36 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221 and 1,222 flops a chain | R36 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its exact length | R36 |
-| Equivalence of the final netlist with the synthesised one | every register and output | passes | R36 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R36 |
-| Detailed route | no violation | 0 violations, no antenna violation | R36 |
-| LVS | clean | clean, 366,012 instances and 44,493 nets | R36 |
-| DRC with density, on the finished GDS | clean | clean over the kit's 591 main rules and density; extra rules not run | R36 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | R36 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | R36 |
+| Flops behind clock gates | at least 85% | 97.5% | R38 |
+| Cells | about 32,000 planned | 34,433 after synthesis of the patched RTL, 44,542 placed | R38 |
+| ECO: cells added, removed, resized, moved; nets routed again | bounded by the ECO's goals (200, 80, 40, 20, 800) | 86, 22, 1, 1; 292 | R38 |
+| Idle standard-cell power against full load | at most 15% | 9.0% | R38 |
+| Locked standard-cell power against full load | at most 45% | 43.6% (8.633 of 19.810 mW) | R38 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.11% (1.37 mV), the worst rail | R38 |
+| Clock arrival of clk_core registers, slow corner | no bar | mean 5.11 ns | R38 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221, 1,222, 1,222 and 1,222 flops | R38 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its release 1.2 length | R38 |
+| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R38 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R38 |
+| Detailed route | no violation | 0 violations, no antenna violation | R38 |
+| LVS | clean | clean | R38 |
+| DRC with density, on the finished GDS | clean | clean over the kit's main rules and density; extra rules not run | R38 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R38 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | R38 |
 
-The run table and the records are in `runs/`, with the per-unit power table of
-R36 in `runs/power_breakdown.rst`, `runs/signoff.csv` written from R36's
-database, and the layout picture of R36.
+The run table and the records are in `runs/`, with `runs/signoff.csv` written
+from R38's two databases, the layout picture and the lane tile close-up of
+the ECO'd chip, and the per-unit power table of R36 in
+`runs/power_breakdown.rst`, which was not made again.
 
 ## Building and testing
 
