@@ -29,7 +29,8 @@ release 1.1 are frozen, and the ECO is a script on the routed database
 (plan, section "Functional ECO of release 1.2").
 
 `make signoff` from the clean clone, at 5abb8d1 (which adds only the
-recorded figures, the pictures and two pending rows to the ECO's commit
+recorded figures, the pictures, one frozen exception and two pending rows
+to the ECO's commit
 5c73016), gave
 
     SIGNOFF OPEN srx_chip (not signed off): 28 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults
@@ -44,7 +45,7 @@ top-layer `tool:` row of each configuration, one item is open in each: in
 release 1.1's rebuilt database a flop output at 304.8 fF against 300 fF, and
 in the ECO'd chip the new gate of the SPI shift resets at 4.0 ns of slew and
 315 fF against 2.5 ns and 300 fF, because the ECO placed it near the
-``spi_cs_n`` pad, away from the buffer trunk that it drives. The fix (the
+`spi_cs_n` pad, away from the buffer trunk that it drives. The fix (the
 gate next to its trunk, or one size up) is known and was not run again.
 
 What release 1.2 closes:
@@ -52,9 +53,11 @@ What release 1.2 closes:
 - review rows 23 and 29, each with bench cases that fail on the release 1.1
   RTL and pass on the patched RTL (verification document, section "Release
   1.2");
-- two builds of one commit now agree: the clock sizing sorted odb handles,
-  whose order follows memory addresses, so R36 could not be rebuilt and its
-  repeat R37 missed setup by 0.049 ns (`runs/r37_repeat_build.rst`);
+- the flow's dependence on memory addresses: the clock sizing sorted odb
+  handles, so R36 could not be rebuilt and its repeat R37 missed setup by
+  0.049 ns (`runs/r37_repeat_build.rst`). With the fix, two runs of the
+  clock stage from one placement gave the same tree; a second full build was
+  not made;
 - a review of the detector control gate and of the ECO's fixes (rows 39 to
   49), which completed the plan and fixed the chain placement of new
   registers;
