@@ -433,7 +433,11 @@ foreach name [dict keys $over_limit] {
       continue
     }
     set bigger [$db findMaster ${base}_[expr { 2 * $size }]]
-    if { $bigger eq "NULL" || [lsearch -glob $::env(DONT_USE_CELLS) ${base}_[expr { 2 * $size }]] >= 0 } {
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      set barred [expr { $barred || [string match $pattern ${base}_[expr { 2 * $size }]] }]
+    }
+    if { $bigger eq "NULL" || $barred } {
       utl::warn FLW 986 "No larger cell than $master for the driver of $name."
       continue
     }
@@ -450,6 +454,8 @@ foreach name [dict keys $over_limit] {
 # every eight loads, taken in order along the row.
 set fanout_bar 8
 set fanout_buffers 0
+set repeaters 0
+set repeater_length [expr { 500 * [$block getDbUnitsPerMicron] }]
 foreach inst [concat $::eco_new_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -478,9 +484,43 @@ foreach inst [concat $::eco_new_insts] {
     set trunk [odb::dbNet_create $block eco_fanout_trunk$fanout_buffers]
     [$root findITerm A] connect $net
     [$root findITerm X] connect $trunk
-    $root setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+    set root_x [expr { $sum_x / [llength $loads] }]
+    set root_y [expr { $sum_y / [llength $loads] }]
+    $root setLocation $root_x $root_y
     $root setPlacementStatus PLACED
     lappend ::eco_new_insts $root
+    # The new gate stays by its inputs, and may be far from its loads (R38:
+    # the SPI shift reset gate 1.7 mm from its trunk, at 315 fF and 4.0 ns).
+    # A sg13g2_buf_4 every repeater_length along the L path from the gate to
+    # the trunk keeps each stretch of wire short.
+    lassign [$inst getLocation] gate_x gate_y
+    set span_x [expr { abs($root_x - $gate_x) }]
+    set span [expr { $span_x + abs($root_y - $gate_y) }]
+    set hops [expr { int(ceil(double($span) / $repeater_length)) - 1 }]
+    set hop_net $net
+    for { set hop 1 } { $hop <= $hops } { incr hop } {
+      set along [expr { $span * $hop / ($hops + 1) }]
+      if { $along <= $span_x } {
+        set x [expr { $gate_x + ($root_x >= $gate_x ? $along : -$along) }]
+        set y $gate_y
+      } else {
+        set x $root_x
+        set y [expr { $gate_y + ($root_y >= $gate_y ? 1 : -1) * ($along - $span_x) }]
+      }
+      set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_fanout_repeater$repeaters]
+      set next_net [odb::dbNet_create $block eco_fanout_hop$repeaters]
+      [$repeater findITerm A] connect $hop_net
+      [$repeater findITerm X] connect $next_net
+      $repeater setLocation [expr { int($x) }] [expr { int($y) }]
+      $repeater setPlacementStatus PLACED
+      lappend ::eco_new_insts $repeater
+      set hop_net $next_net
+      incr repeaters
+    }
+    if { $hop_net ne $net } {
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $hop_net
+    }
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
     for { set first 0 } { $first < [llength $loads] } { incr first $fanout_bar } {
       set group [lrange $loads $first [expr { $first + $fanout_bar - 1 }]]
@@ -504,7 +544,7 @@ foreach inst [concat $::eco_new_insts] {
     }
   }
 }
-utl::report "Fanout buffers on new nets: $fanout_buffers"
+utl::report "Fanout buffers on new nets: $fanout_buffers, with $repeaters repeaters."
 
 # PLACEMENT
 # Only new and resized cells move: every other release cell is locked while

@@ -488,6 +488,63 @@ foreach net [expr { $::env(SRX_ECO_ROUND) == 3 ? [$block getNets] : {} }] {
 }
 utl::report "Buffers resized on heavy nets: $resized_buffers"
 
+# NETS OVER A LIMIT
+# A net can stay over a limit on every round's extraction without any step
+# above taking it: the long-net split of the first round starts at 80% of the
+# driver's Liberty limit, repair_design works on estimates, and the step above
+# resizes buffers only. In R38 a slice score flop (sg13g2_sdfrbpq_1) drove
+# 305 fF against the SDC's 300 fF on every extraction from the first round on.
+# The last round gives the driver of each signal net over a capacitance or
+# slew limit on the extraction the next size of its cell, in place, as above.
+# Clock nets are left to the tree's steps, and the output pads' board side
+# (nets at a port) to sign-off, which holds it to the pads' tables.
+set resized_drivers 0
+if { $::env(SRX_ECO_ROUND) == 3 } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set listed [sta::redirect_string_end]
+  set over_nets [dict create]
+  foreach line [split $listed \n] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} [string trim $line] -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 } {
+      dict set over_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $over_nets {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> cell_base size] } {
+        utl::warn FLW 969 "Net $name is over a limit, and its driver [[$iterm getInst] getName] ($master) has no sizes."
+        continue
+      }
+      set bigger ${cell_base}_[expr { 2 * $size }]
+      set cells [get_lib_cells -quiet */$bigger]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        set barred [expr { $barred || [string match $pattern $bigger] }]
+      }
+      if { [llength $cells] == 0 || $barred } {
+        utl::warn FLW 970 "Net $name is over a limit, and no cell larger than $master may drive it."
+        continue
+      }
+      replace_cell [[iterm_pin $iterm] instance] [lindex $cells 0]
+      utl::report "Driver [[$iterm getInst] getName] of net $name: $master to $bigger"
+      incr resized_drivers
+    }
+  }
+}
+utl::report "Drivers resized on nets over a limit: $resized_drivers"
+
 # DATA NETS
 # Only the first round repairs slew and capacitance. In the second, on nets
 # that it can only estimate, repair_design put a sg13g2_buf_1 on a scan enable
