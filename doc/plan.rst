@@ -886,8 +886,12 @@ setup margin, places only the new cells and routes the touched nets again.
   round's extraction and repairs the hold that the clock buffers of the first
   round moved. Where the first round's extraction shows a setup miss, it repairs
   setup first (R31 left -0.055 ns without it).
-- The third round resizes the buffers of heavy nets in place and puts a
-  delay cell in front of each endpoint still inside the hold margin.
+- The third round resizes the buffers of heavy nets in place, gives the
+  driver of every other signal net over a capacitance or slew limit on the
+  second round's extraction the next size of its cell (from R39: in R38 a
+  slice score flop drove 305 fF against 300 fF on every extraction, which no
+  round took), and puts a delay cell in front of each endpoint still inside
+  the hold margin.
 
 Each mode and corner is then timed in a separate session.
 
@@ -971,6 +975,12 @@ The steps are:
   their neighbours (a cell that drives clock pins next to those pins), slew,
   capacitance and fanout are repaired on placement estimates, and the
   legalizer places the new and resized cells with every other cell locked.
+  The repair leaves alone the nets that a clock reaches, such as the shift
+  resets that ``spi_cs_n`` gates, so a new net there with more than eight
+  loads gets a ``sg13g2_buf_8`` trunk at the loads' centre with a
+  ``sg13g2_buf_4`` for every eight loads, and a ``sg13g2_buf_4`` repeater
+  every 500 um on the way from the new gate to the trunk (from R39: in R38
+  the shift-reset gate stood 1.7 mm from its trunk, at 4.0 ns and 315 fF).
   The nets whose pins changed are routed again incrementally, with antenna
   repair, and the fill cells are put back.
 - One repair round on sign-off's extraction repairs setup and hold (round 4

@@ -154,17 +154,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # now drives a clock. The other names are the cells that the sweep removes:
 # the gates of the replaced cones in the BIST sequencer and the SPI target,
 # and the buffers and hold cells that drove only them (listed in the ECO's
-# report 5_2_route_eco_cells.txt). The last is the slice flop that the ECO
-# gives the next size, because its output is over its limit on the start
-# database's extraction; the legalizer moves it by 0.48 um.
+# report 5_2_route_eco_cells.txt). Since R39 the base's last hold-ECO round
+# sizes up the slice flop whose output was over its limit, so the ECO resizes
+# no start cell.
 except = ["u_core.u_mbist.bist_en$_DFFE_PN0P_", "u_core.u_spi.transfer_armed$_DFF_NN0_", "eco_u_core.u_spi._346_",
           "u_pad_spi_cs_n",
           "fanout7085", "fanout7086", "fanout7087", "fanout7088", "fanout7089", "fanout7090",
           "fanout7091", "hold8571", "hold8572", "load_slew7104", "u_core.u_mbist._422_", "u_core.u_mbist._423_",
           "u_core.u_mbist._424_", "u_core.u_mbist._714_", "u_core.u_mbist._747_", "u_core.u_mbist._748_", "u_core.u_spi._320_", "wire7099",
-          "wire7101", "wire7102", "wire7106", "wire7107",
-          "u_core.g_tile[2].u_slice.score[21]$_DFFE_PN0P_"]
-reason = "the ECO adds these registers and the flag's clock inverter to the tree, removes the gates and buffers of the cones that it replaces, and resizes one flop whose output was over its limit"
+          "wire7101", "wire7102", "wire7106", "wire7107"]
+reason = "the ECO adds these registers and the flag's clock inverter to the tree, and removes the gates and buffers of the cones that it replaces"
 
 # ECO TARGETS
 # The patch adds about 60 cells and the electrical and timing repair a few
