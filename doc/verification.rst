@@ -584,6 +584,13 @@ On the patched RTL (R38) the mutant check catches 28 of 30 and 18 of 20,
 with the ECO's configuration drawing its own mutants. The survivors are a
 constant bit in the slot loop's negation (``negate_b_next``), the root gate's
 enable stuck at 1, which changes power only, and the divider's ``active``
-term, which the control-gate proof catches. No better test was written for
-the first two in release 1.2, so both are listed here as misses.
+term, which the control-gate proof catches; the draw also lists the
+``acc_wr_en`` reset of the table above. The negation constant is the
+equivalent mutant of the table above, which no test can catch, and sign-off's
+proof of it does not finish. The stuck root enable is the mutant that the
+project's clock-stop check plants, and that check runs on the patched RTL
+(the ECO's design file) in ``make signoff`` and ``make ci``: in R38 and R39
+it counted 960 datapath clock edges in the stop window with the enable held
+at 1, and none without. Sign-off's bench check itself still cannot see it,
+for the reason given above, so it stays a survivor there.
 

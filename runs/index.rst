@@ -444,9 +444,20 @@ Runs
      - 0.672
      - 34,474 and 34,433 synthesized (base, ECO)
      - release 1.2 (``r38_eco_release.rst``)
+   * - R39
+     - bd00f5c (second base build), d03b761 (fixes), 4c8bb5e (sign-off)
+     - clean clone: R38's base again, then base hold ECO and functional ECO with the electrical fixes; ``make signoff`` and ``make signoff-release``
+     - +0.048 (func, slow; base +0.054)
+     - 0
+     - +0.033 (func and shift, fast)
+     - 0
+     - 0 (main rules and density); LVS clean
+     - 0.672
+     - 34,474 and 34,433 synthesized (base, ECO)
+     - release 1.2.1 (``r39_electrical_release.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
-R24, R28 to R31 and R33 to R36 (extracted parasitics, one corner a session), the hold ECO's own timing
+R24, R28 to R31, R33 to R36, R38 and R39 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
 and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
@@ -454,7 +465,7 @@ this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R36's database, with the design, bench, size, placement, slack, power,
-routing and constraint groups, before R36's sign-off run. R18 failed that
+R39's two databases, with the design, bench, size, placement, slack, power,
+routing and constraint groups (and frozen for the ECO), before R39's sign-off run. R18 failed that
 check because the file, then written from R13's database, lacked eight
 figures that the sign-off command now records.

@@ -18,105 +18,106 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2 is the run R38 (`runs/r38_eco_release.rst`): release 1.1 rebuilt
-from a clean clone with a repeatable flow, and on its final database the
-functional ECO that fixes two faults of the design. A SPI transfer that
-starts while `rst_n` is low is now ignored to its end (design review, row
-29), and BIST keeps the memories' datasheet rule of no access in the cycle
-before or after BIST_EN changes (row 23), which makes a run two cycles longer.
-The changes are patches in `eco/`, since the RTL, bench and constraints of
-release 1.1 are frozen, and the ECO is a script on the routed database
-(plan, section "Functional ECO of release 1.2").
+Release 1.2.1 is the run R39 (`runs/r39_electrical_release.rst`). It is
+release 1.2 (R38, `runs/r38_eco_release.rst`) with its two electrical misses
+mended in the flow: release 1.1 rebuilt from a clean clone, and on its final
+database the functional ECO that fixes two faults of the design. A SPI
+transfer that starts while `rst_n` is low is ignored to its end (design
+review, row 29), and BIST keeps the memories' datasheet rule of no access in
+the cycle before or after BIST_EN changes (row 23), which makes a run two
+cycles longer. The changes are patches in `eco/`, since the RTL, bench and
+constraints of release 1.1 are frozen, and the ECO is a script on the routed
+database (plan, section "Functional ECO of release 1.2").
 
-`make signoff` from the clean clone, at 5abb8d1 (which adds only the
-recorded figures, the pictures, one frozen exception and two pending rows
-to the ECO's commit
-5c73016), gave
+`make signoff` in the clean clone at 4c8bb5e (built there from bd00f5c
+onwards, see the record) gave
 
-    SIGNOFF OPEN srx_chip (not signed off): 28 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN srx_chip_eco (not signed off): 29 passed; open: routing, electrical; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN srx_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
 
 and every project check passed on the ECO'd chip, the power ratios among them
 (locked 43.6%, idle 9.0%), as did the hand-off reports. Both record checks
 passed. `make signoff-release` on the ECO's configuration gave SIGNOFF FAIL
-with routing and electrical as its failures, because the release bars fail
-every open row. The design is **not signed off**. Besides the routing
-top-layer `tool:` row of each configuration, one item is open in each: in
-release 1.1's rebuilt database a flop output at 304.8 fF against 300 fF, and
-in the ECO'd chip the new gate of the SPI shift resets at 4.0 ns of slew and
-315 fF against 2.5 ns and 300 fF, because the ECO placed it near the
-`spi_cs_n` pad, away from the buffer trunk that it drives. The fix (the
-gate next to its trunk, or one size up) is known and was not run again.
+with routing as its only failure, because the release bars fail every open
+row. The design is **not signed off**: the one open item in each
+configuration is the routing top-layer check, under a `tool:` row, since it
+counts the 40 port pins that the pad ring puts on the bond pads (TopMetal2),
+where no wire runs; every routed signal segment is on Metal1 to Metal5
+(`make route-layers`).
 
-What release 1.2 closes:
+What release 1.2.1 closes, beyond release 1.2:
 
-- review rows 23 and 29, each with bench cases that fail on the release 1.1
-  RTL and pass on the patched RTL (verification document, section "Release
-  1.2");
-- the flow's dependence on memory addresses: the clock sizing sorted odb
-  handles, so R36 could not be rebuilt and its repeat R37 missed setup by
-  0.049 ns (`runs/r37_repeat_build.rst`). With the fix, two runs of the
-  clock stage from one placement gave the same tree; a second full build was
-  not made;
-- a review of the detector control gate and of the ECO's fixes (rows 39 to
-  49), which completed the plan and fixed the chain placement of new
-  registers;
-- a layout picture that shows the macros, the units and the placed cells,
-  and a close-up of lane tile 0 with its memory (`runs/lane_tile.png`).
+- the ECO's SPI shift-reset gate, at 4.0 ns and 315 fF in R38 against 2.5 ns
+  and 300 fF: the ECO now puts a repeater every 500 um between a new gate and
+  its buffer trunk (82 fF and 1.07 ns on the extraction);
+- the base's slice score flop at 304.8 fF against 300 fF: the base's last
+  hold-ECO round now sizes up the driver of each net over a limit on the
+  extraction. Sign-off's electrical check passes in both configurations;
+- a second full build of R38's base from a clean clone, which matched R38
+  byte for byte in the final database, netlist, DEF and finished GDS, and a
+  second clone that built the R39 base and ECO to the same bytes. Both ran
+  on this machine;
+- the port skew figure, which R38 read as a rise to 0.434 ns against a
+  0.5 ns bar: it is the worst item over all clocks, `clk_spi` (bar 3 ns) in
+  R36 and R38 alike, and `clk_core` in func mode is 0.081 ns.
+
+Release 1.2 closed review rows 23 and 29, each with bench cases that fail on
+the release 1.1 RTL and pass on the patched RTL (verification document,
+section "Release 1.2"), the flow's dependence on memory addresses
+(`runs/r37_repeat_build.rst`), a review of the detector control gate and of
+the ECO's fixes (rows 39 to 49), and a layout picture that shows the macros,
+the units and the placed cells, with a close-up of lane tile 0 and its memory
+(`runs/lane_tile.png`).
 
 What stays open:
 
 - the routing top-layer item of both configurations, under `tool:` rows;
-- in release 1.1's rebuilt database one flop output at 304.8 fF against
-  300 fF, a pending row of `srx_chip`; the ECO'd chip mends it;
-- in the ECO'd chip the slew and load of the new SPI shift-reset gate,
-  pending rows of `srx_chip_eco`;
-- three bench mutants survive on the patched RTL (28 of 30 and 18 of 20):
-  a constant bit in the slot loop's negation, the root gate's enable stuck
-  at 1 (power only), and the divider's `active` term (power only, caught by
-  the control-gate proof);
+- four bench mutants survive sign-off's check on the patched RTL (28 of 30
+  and 18 of 20): a constant bit in the slot loop's negation (equivalent), the
+  root gate's enable stuck at 1 (power only; the project's clock-stop check
+  catches it), the divider's `active` term (power only; the control-gate
+  proof catches it) and `acc_wr_en` without reset;
 - the kit's extra DRC rules, which the configurations leave out;
 - a chip reset in the middle of a BIST run can still break the BIST_EN rule
   for one access (review row 42);
-- the port skew at the port registers rose to 0.434 ns against the 0.5 ns
-  bar (R36: 0.097 ns in functional mode), which was not traced.
+- no build was made on another machine, so whether builds on different
+  machines agree is not known.
 
-The other machine's clean build of release 1.1 was not repeated here, so
-whether builds on different machines now agree is not known. Releases 1.1
-and 1.0 are the tags `v1.1` (R36) and commit 5b830fa (R24).
+Releases 1.2, 1.1 and 1.0 are the tags `v1.2` (R38), `v1.1` (R36) and
+commit 5b830fa (R24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R38 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.049 ns (release 1.1 rebuilt: +0.054 ns) | R38 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.06, +3.40; +2.92, +3.81, +3.79 ns (the flow's timing on the extraction) | R38 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.061, +0.042, +0.032 ns | R38 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func), 1.2 ns (shift) | 0.434 ns, the worst that sign-off reports | R38 |
-| Clock slew at typical | 150 ps | 109.5 ps | R38 |
-| Capacitance and slew against the cells' limits | none over | two pins over at the new SPI shift-reset gate (4.0 ns, 315 fF), pending | R38 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R38 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R38 |
-| Core utilization | 52% | 53.5%: 53.4% after placement, with the ECO's 1,100 um2 | R38 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R39 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.048 ns (release 1.1 rebuilt: +0.054 ns) | R39 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.06, +3.40; +2.92, +3.81, +3.79 ns (the flow's timing on the extraction) | R39 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.062, +0.050, +0.033 ns | R39 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | clk_core func 0.081 ns; the worst item 0.431 ns (clk_core, shift) | R39 |
+| Clock slew at typical | 150 ps | 109.5 ps | R39 |
+| Capacitance and slew against the cells' limits | none over | none over, in both configurations | R39 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R39 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R39 |
+| Core utilization | 52% | 53.4%: the base's placed cells with the ECO's 929 um2 | R39 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% | R38 |
-| Cells | about 32,000 planned | 34,433 after synthesis of the patched RTL, 44,542 placed | R38 |
-| ECO: cells added, removed, resized, moved; nets routed again | bounded by the ECO's goals (200, 80, 40, 20, 800) | 86, 22, 1, 1; 292 | R38 |
-| Idle standard-cell power against full load | at most 15% | 9.0% | R38 |
-| Locked standard-cell power against full load | at most 45% | 43.6% (8.633 of 19.810 mW) | R38 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.11% (1.37 mV), the worst rail | R38 |
-| Clock arrival of clk_core registers, slow corner | no bar | mean 5.11 ns | R38 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221, 1,222, 1,222 and 1,222 flops | R38 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its release 1.2 length | R38 |
-| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R38 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R38 |
-| Detailed route | no violation | 0 violations, no antenna violation | R38 |
-| LVS | clean | clean | R38 |
-| DRC with density, on the finished GDS | clean | clean over the kit's main rules and density; extra rules not run | R38 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R38 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | R38 |
+| Flops behind clock gates | at least 85% | 97.5% | R39 |
+| Cells | about 32,000 planned | 34,433 after synthesis of the patched RTL, 44,547 placed | R39 |
+| ECO: cells added, removed, resized, moved; nets routed again | bounded by the ECO's goals (200, 80, 40, 20, 800) | 89, 22, 0, 0; 301 | R39 |
+| Idle standard-cell power against full load | at most 15% | 9.0% | R39 |
+| Locked standard-cell power against full load | at most 45% | 43.6% (8.634 of 19.806 mW) | R39 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.11% (1.37 mV), the worst rail | R39 |
+| Clock arrival of clk_core registers, slow corner | no bar | 5.12 ns, sign-off's clock latency figure | R39 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,221, 1,222, 1,222 and 1,222 flops | R39 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its release 1.2 length | R39 |
+| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R39 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R39 |
+| Detailed route | no violation | 0 violations, no antenna violation | R39 |
+| LVS | clean | clean | R39 |
+| DRC with density, on the finished GDS | clean | clean over the kit's main rules and density; extra rules not run | R39 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R39 |
+| Line and branch coverage | 90% | 99.8% and 99.6% | R39 |
 
 The run table and the records are in `runs/`, with `runs/signoff.csv` written
-from R38's two databases, the layout picture and the lane tile close-up of
+from R39's two databases, the layout picture and the lane tile close-up of
 the ECO'd chip, and the per-unit power table of R36 in
 `runs/power_breakdown.rst`, which was not made again.
 
