@@ -176,8 +176,8 @@ with three kinds of exception: ``5_1_grt.odb`` differs while its route guides an
 the routed database after it do not; the SPEF files differ in their
 ``*DATE`` line only; and ``6_final.gds`` and ``6_final_seal.gds`` differ,
 while the finished GDS made from them does not. Both builds ran on this
-machine at eight threads, so the spread between machines, which section 5 of
-the build question was about, is still not measured.
+machine at eight threads, so the spread between machines (R37's record gives
+a build elsewhere that parted from R36) is still not measured.
 
 Misses and what was not checked
 -------------------------------
