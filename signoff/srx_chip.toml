@@ -123,9 +123,8 @@ reason = "Yosys recodes the divider's step count as a state machine, and merges 
 workload = "test=workload"
 
 # DECKS
-# Above 10,000 cells the release bars leave out the kit's extra DRC rules; on
-# this die two of their decks had not ended after 4 h 20 min (R24), so every
-# run leaves them out as the release does, and the README lists them as
-# unchecked.
+# Above 10,000 cells the release bars leave out the kit's extra DRC rules. The
+# base is only the ECO's start, so it leaves them out as the release does, and
+# the ECO's configuration runs them on the chip that is handed off.
 [decks]
 extra_rules = false

@@ -135,12 +135,12 @@ reason = "Yosys recodes the divider's step count as a state machine, and merges 
 workload = "test=workload"
 
 # DECKS
-# Above 10,000 cells the release bars leave out the kit's extra DRC rules; on
-# this die two of their decks had not ended after 4 h 20 min (R24), so every
-# run leaves them out as the release does, and the README lists them as
-# unchecked.
+# The release bars leave out the kit's extra DRC rules above 10,000 cells. This
+# is the chip that is handed off, so its sign-off runs them: they passed on
+# R39's GDS in 1 h 42 min at four threads (R40), where two of their decks had
+# not ended after 4 h 20 min in R24.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # FROZEN
 # The start is release 1.1's final database, rebuilt by the base flow. The ECO
