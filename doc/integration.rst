@@ -479,22 +479,24 @@ its checks.
 Open items
 ----------
 
-- The chip is not signed off. The last whole run, R28, ended with sign-off
-  OPEN: LVS and DRC over the kit's main rules and density are clean, timing is
-  met at every corner in both modes, and the one open item is the routing
-  top-layer check, which stands open as a tool problem because it counts the
-  port pins on the bond pads; the route-layer check of the project finds no
-  signal wire above Metal5. The kit's extra DRC rules were not run. Release
-  1.0 (R24) ended with sign-off FAIL on a hold path and three electrical
-  limits, which R28 closes. Since R28 the flow sizes the clock buffers to
-  their loads (R29, 11% less standard-cell power), which has not been
-  through a whole sign-off run.
-- Locked power is above its limit (see "Power and IR drop").
+- The chip is not signed off. The last whole runs, R39 (release 1.2.1) and
+  R40 (the same design built again), ended with sign-off OPEN in both
+  configurations: LVS and DRC are clean (on the ECO'd chip over the kit's
+  main rules, extra rules and density, since R40), timing is met at every
+  corner in both modes, and the one open item is the routing top-layer
+  check, which stands open as a tool problem because it counts the port pins
+  on the bond pads. The route-layer check of the project finds no signal
+  wire above Metal5.
+- The power ratios pass since R36 (locked 43.6% and idle 9.0% in R39).
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
   ``rst_n`` pulse are not specified.
-- An SPI transfer must not start while ``rst_n`` is low. One that runs past
-  the release is decoded with a shifted header (design review, row 29).
+- Up to release 1.1, an SPI transfer that started while ``rst_n`` was low
+  and ran past the release was decoded with a shifted header (design review,
+  row 29). From release 1.2 such a transfer is ignored to its end, as the
+  interface document states.
+- A chip reset in the middle of a BIST run can still break the memories'
+  BIST_EN rule for one access (design review, row 42).
 - Several outcomes that the interface document gives under "Where requests
   meet" are read from the RTL and not exercised by any bench run. Among them
   are a W1C write and an event in one cycle, an ``ERRORS`` write and a

@@ -455,6 +455,17 @@ Runs
      - 0.672
      - 34,474 and 34,433 synthesized (base, ECO)
      - release 1.2.1 (``r39_electrical_release.rst``)
+   * - R40
+     - 337a562 (build), 11a66db (sign-off)
+     - clean clone: base and ECO again, byte for byte R39's; ``make signoff`` twice, the second with the kit's extra DRC rules on the ECO'd chip; ``make signoff-release``
+     - +0.048 (func, slow; base +0.054)
+     - 0
+     - +0.033 (func and shift, fast)
+     - 0
+     - 0 (main rules, extra rules on the ECO'd chip, density); LVS clean
+     - 0.672
+     - 34,474 and 34,433 synthesized (base, ECO)
+     - third build, extra rules (``r40_third_build_extra_drc.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
 R24, R28 to R31, R33 to R36, R38 and R39 (extracted parasitics, one corner a session), the hold ECO's own timing

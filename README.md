@@ -45,6 +45,17 @@ counts the 40 port pins that the pad ring puts on the bond pads (TopMetal2),
 where no wire runs; every routed signal segment is on Metal1 to Metal5
 (`make route-layers`).
 
+After release 1.2.1, the sign-off command was installed again (still 1.6d),
+and R40 (`runs/r40_third_build_extra_drc.rst`) built 337a562, whose design
+and flow files are release 1.2.1's, once more from an empty clone in 92
+minutes. Its netlists, final
+databases, DEFs and finished GDS files match R39's byte for byte, and every
+sign-off figure is R39's. The routing rows still list the same 40 bond-pad
+pins. The kit's extra DRC rules, left out up to R39, passed on that GDS in
+1 h 42 min, so the ECO's configuration now runs them. `make signoff` at
+11a66db gave the same two verdicts as above, with the ECO's DRC over the main
+rules, the extra rules and density, in 100 minutes from the built files.
+
 What release 1.2.1 closes, beyond release 1.2:
 
 - the ECO's SPI shift-reset gate, at 4.0 ns and 315 fF in R38 against 2.5 ns
@@ -77,7 +88,8 @@ What stays open:
   root gate's enable stuck at 1 (power only; the project's clock-stop check
   catches it), the divider's `active` term (power only; the control-gate
   proof catches it) and `acc_wr_en` without reset;
-- the kit's extra DRC rules, which the configurations leave out;
+- the kit's extra DRC rules on the base, which is only the ECO's start (the
+  ECO'd chip runs them since R40);
 - a chip reset in the middle of a BIST run can still break the BIST_EN rule
   for one access (review row 42);
 - no build was made on another machine, so whether builds on different
@@ -112,7 +124,7 @@ commit 5b830fa (R24).
 | Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R39 |
 | Detailed route | no violation | 0 violations, no antenna violation | R39 |
 | LVS | clean | clean | R39 |
-| DRC with density, on the finished GDS | clean | clean over the kit's main rules and density; extra rules not run | R39 |
+| DRC with density, on the finished GDS | clean | clean over the kit's main rules, extra rules and density | R40 (GDS of R39) |
 | Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R39 |
 | Line and branch coverage | 90% | 99.8% and 99.6% | R39 |
 
@@ -160,9 +172,9 @@ gate against the last commit without it (`make control-gate-proof`, on the
 detector of release 1.1, since the ECO changes only two of its port
 connections) and the proof of the shift-mode hold exceptions (`make
 shift-exceptions`). Once the sign-off runs have ended, `make handoff-reports`
-adds the ECO's reports to the hand-off. The configuration leaves out the
-kit's extra DRC rules, as the release bars do above 10,000 cells, because two
-of their decks run on one core each and had not ended after 4 h 20 min (R24).
+adds the ECO's reports to the hand-off. The ECO's configuration runs the
+kit's extra DRC rules, which take most of the sign-off time (99 minutes in
+R40); the base's leaves them out, as the release bars do above 10,000 cells.
 `NUM_CORES` is fixed at 8 in the Makefile, not taken from the environment,
 because results repeat only at one thread count.
 
@@ -171,7 +183,8 @@ because results repeat only at one thread count.
 runs `signoff run signoff/srx_chip_eco.toml --release` on the same built
 files into `build/signoff/release`; it may start once `make signoff` has
 begun its sign-off runs. It fails while any row of `signoff/pending` stands, and it runs
-DRC without the kit's extra rules, as every run now does (R24: 88 min).
+DRC without the kit's extra rules, as the release bars do above 10,000
+cells.
 
     make handoff
 
