@@ -33,7 +33,7 @@ Every step ran on one machine, with ``NUM_CORES=8`` as the Makefile fixes it.
    * - 12:27 to 14:07
      - 11a66db
      - ``make signoff`` in R40's clone with the ECO's configuration running the extra rules; nothing was rebuilt
-   * - 14:26 to 14:40
+   * - 14:26 to 14:42
      - 11a66db
      - ``make signoff-release`` on the same built files
 
@@ -115,11 +115,11 @@ and the deck copy are not in the project.
 
 ``make signoff-release`` on the same files gave::
 
-   FAIL  routing      5 of 6 items passed, 118 s
+   FAIL  routing      5 of 6 items passed, 436 s
    SIGNOFF FAIL srx_chip_eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
 
 with DRC over the main rules and density only (``PASS  drc  3 of 3 items
-passed, 737 s``), as the release bars do above 10,000 cells. The release run
+passed, 906 s``), as the release bars do above 10,000 cells. The release run
 fails on the top-layer row alone, since its bars fail every open row.
 ``.ci/run`` at eaab41c, in an empty clone with an empty HOME, passed in
 11 min 7 s.
