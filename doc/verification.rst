@@ -37,11 +37,11 @@ Each run is chosen with ``+test=NAME`` and reads its vectors from
    * - ``profile``
      - profile reads during a ring pass, the hold bit between snapshots, a read that meets a snapshot write, windows that open on the pen electrode for every hypothesis, an axis with no pen
    * - ``bist``
-     - BIST from the pin and from the register, result bits, noise map initialised again afterwards, and a run in test mode, where every memory reads zero and must be reported failing. Every run from the pin must end exactly 5,126 cycles after the edge that first samples ``bist_start``, and every run from the register 5,126 to 5,133 cycles after the 40th SCLK edge of the write. ``LOOP_STATE`` is read after the burst that BIST overlaps, whose error must be that of its tip window
+     - BIST from the pin and from the register, result bits, noise map initialised again afterwards, and a run in test mode, where every memory reads zero and must be reported failing. Every run from the pin must end exactly 5,126 cycles after the edge that first samples ``bist_start``, and every run from the register 5,126 to 5,133 cycles after the 40th SCLK edge of the write. ``LOOP_STATE`` is read after the burst that BIST overlaps, whose error must be that of its tip window. Last, BIST starts across the detector passes (section "Release 1.2.2")
    * - ``acquire``
      - a pen whose bursts start outside the windows, acquisition steps and then tracking
    * - ``windows``
-     - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part. In its second burst each early sample of the loop electrode is followed by an invalid word, and the sample after it by three. Then a receiver FIFO overflow (op 0x08) in the second ring frame of one burst, which must carry INVALID, and a restart of the timer with RUN. Last, a directed part drives the integrator into its clamp (below)
+     - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part. In its second burst each early sample of the loop electrode is followed by an invalid word, and the sample after it by three. Then a receiver FIFO overflow (op 0x08) in the second ring frame of one burst, which must carry INVALID, and a restart of the timer with RUN. Then a directed part drives the integrator into its clamp (below), and last a window-spacing part at and above the least period (section "Release 1.2.2")
    * - ``afe_stopped``
      - an AFE that keeps ``afe_clk`` running while ``CTRL.AFE_RUN`` is 0. Two bursts are received, then AFE_RUN is cleared with RUN left set, and 3,545 words follow with the pen's bursts, an early marker, a marker at count 1 and a marker with ``afe_valid`` low. STATUS, IRQ_STATUS, ERRORS, BURST_COUNT, TIP_START and LOOP_STATE are then read and must be unchanged. After AFE_RUN is set again, 45 words and a marker with ``afe_valid`` low come before the first marker, which must restart electrode 0 and the burst timer. The receiver was in step with the AFE before the stop, so a receiver that only held its count would take those words and count an early marker. Four bursts follow, with reports equal to the model's
 
@@ -594,3 +594,101 @@ it counted 960 datapath clock edges in the stop window with the enable held
 at 1, and none without. Sign-off's bench check itself still cannot see it,
 for the reason given above, so it stays a survivor there.
 
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 adds four patches to the ECO, applied after release 1.2's: the
+slot loop's advance limit (plan, section "Slot loop"), the slice check's
+exemption of a pass that BIST cuts, and one bench part for each. The bench
+parts went into the runs ``windows`` and ``bist``.
+
+``windows`` ends with a window-spacing part on an unbroken stream, with the
+expected values worked out in the bench from the plan's loop rule:
+
+- BURST_PERIOD 640, the least period for WINDOW 0x12, LOOP_GAIN 0xFF00,
+  HYP_ENABLE 1 and the pen in the first tip frame only. Every tracking burst
+  has an error of 127 and adds 32,385 to the integrator, and ``TIP_START``
+  must stay 0. ``LOOP_STATE`` and ``TIP_START`` are read after every burst and
+  the four reports are compared whole.
+- Then RUN low, LOOP_GAIN 0, WINDOW 0x11, BURST_PERIOD 512 (its least value),
+  ``TIP_START`` 0 and RUN high again, with the pen in every burst. The
+  correction that the integrator asks for (379) must be held to 0. Each of
+  the five reports is timed from its last ring word against the bench's
+  latency limit, and ``ERRORS`` must read 0.
+- BURST_PERIOD 690, 50 above the least period, with the pen's bursts 50 words
+  earlier each time. ``TIP_START`` must read 640, 590 and 540, and the reports
+  are timed as above.
+- BURST_PERIOD 4,658, 4,146 above the least period for WINDOW 0x11, with
+  LOOP_GAIN 0 and the integrator of the part above. The one tracking step
+  must take the full 127 samples, so ``TIP_START`` must read 4,531. This
+  case was added for a mutant that kept bit 12 of the period's excess at 0,
+  which the first three cases left alive, and a copy of the RTL with that
+  change fails it (``TIP_START`` reads 0x1200 against 0x11B3).
+
+``bist`` ends with BIST starts across the detector passes at BURST_PERIOD
+1412, WINDOW 0x11, LOOP_GAIN 0 and all hypotheses enabled. Starts are timed
+from the fall of ``irq_n`` for the cut burst's report, or from where it would
+fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts
+     - Start, core cycles from the report
+     - Pass cut
+   * - 0, 3, 6 (pair 0)
+     - +8, +80, +160, pin
+     - noise update
+   * - 13, 16, 19 (pair 1)
+     - +40, +120, +240, pin
+     - noise update
+   * - 10
+     - -360, pin
+     - end of the tip pass, before the winner select
+   * - 23
+     - -261, ``CTRL`` write
+     - re-read, after the winner select
+   * - 27
+     - -480, pin
+     - tip pass, ring window still open
+
+Each case checks the run length, ``BIST_RESULT``, STATUS and the return of
+NOISE_VALID, whether the cut burst's report was written and ``PROFILE_BURST``
+as the interface document states, the acquisition steps in ``TIP_START``,
+and that the first report after BIST is burst N+3's and equal to the pen's.
+All reports read are compared at the end.
+
+Both parts were run on the release 1.2.1 RTL with the patched bench, and on
+the patched RTL, where both runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Part
+     - Release 1.2.1
+   * - ``windows``
+     - least period, two tip frames
+     - fails: ``TIP_START`` reads 0x202 after burst 1 and 1 after burst 2, ``LOOP_STATE`` reads error 0x81 (-127) with integrator 0 after burst 2
+   * - ``windows``
+     - least period, one tip frame (run alone)
+     - fails: reports 717, 971 and 1,225 cycles after their expected last ring word, then a report after the next burst has ended
+   * - ``windows``
+     - 50 above the least period (run alone)
+     - fails: ``TIP_START`` reads 564 after burst 1 (a step of 126) against 640
+   * - ``bist``
+     - starts in the noise update
+     - fails: the slice check fires about 4 cycles after BIST_BUSY rises, at the first start
+   * - ``bist``
+     - starts in the tip pass, before the select and in the re-read
+     - passes on both
+
+On the release 1.2.1 RTL the noise-update starts fail only through the slice
+check. With the check allowed to go on, every functional check of the part
+passes there too. A finer scan of start points on that RTL failed at even
+offsets from 6 to 252 cycles after the report and at no other.
+
+The soft-reset assertion paths that run through the clear and preset arcs of
+the registers are timed by ``make reset-arcs`` on the final database, in each
+mode at each corner (integration notes, section "Reset").
