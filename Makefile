@@ -212,7 +212,7 @@ SIGNOFF_OUT     = build/signoff/srx_chip
 ECO_CONFIG      = signoff/srx_chip_eco.toml
 ECO_SIGNOFF_OUT = build/signoff/srx_chip_eco
 PROJECT_CHECKS  = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop \
-                  control-gate-proof shift-exceptions
+                  control-gate-proof shift-exceptions reset-arcs
 CHECK_CORES    ?= 3
 SIGNOFF_CORES  ?= 6
 

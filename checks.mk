@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-.PHONY: xcheck clock-stop gated-share control-gate-proof power-ratios clock-tree utilization shift-exceptions
+.PHONY: xcheck clock-stop gated-share control-gate-proof power-ratios clock-tree utilization shift-exceptions reset-arcs
 
 CHECKS_OUT ?= build/checks
 
@@ -83,3 +83,25 @@ SHIFT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 shift-exceptions:
 	SRX_PROOF_NETLIST=$(RESULTS)/6_final.v SRX_PROOF_SDC=$(SHIFT_SDC) SRX_PROOF_LIBS="$(strip $(SHIFT_LIBS))" \
 	  sta -no_splash -threads 1 -exit scripts/check_shift_exceptions.tcl
+
+# RESET ARCS
+# Paths that a reset assertion launches from a register through the clear and
+# preset arcs of the registers that it resets, on to the registers that load
+# from them. Final database with the last extraction, each mode at each corner.
+reset-arcs: $(RESULTS)/6_final.odb
+	mkdir -p $(CHECKS_OUT)/reset_arcs
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    report=$(abspath $(CHECKS_OUT))/reset_arcs/$${mode}_$$corner.rpt; \
+	    rm -f $$report; \
+	    SRX_ARCS_DB=$(abspath $<) SRX_ARCS_MODE=$$mode SRX_ARCS_SDC=$(abspath $(SDC_DIR))/srx_chip.$$mode.sdc \
+	    SRX_ARCS_SPEF_DIR=$(abspath $(ECO_SPEF))/after SRX_ARCS_REPORT=$$report \
+	      $(ORFS) run CORNERS=$$corner NUM_CORES=1 TYP_LIB_FILES="$(ECO_TYP_LIBS)" RUN_SCRIPT=scripts/reset_arcs.tcl \
+	      RUN_LOG_NAME_STEM=$${mode}_$$corner LOG_DIR=$(abspath $(CHECKS_OUT))/reset_arcs > /dev/null || status=1; \
+	    grep -q '^hold worst slack' $$report 2>/dev/null || { echo "reset arcs $$mode $$corner: no result"; status=1; }; \
+	    grep -E '^(setup|hold) (endpoints|worst slack)' $$report 2>/dev/null | sed "s/^/$$mode $$corner: /"; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS  reset-arcs"; else echo "FAIL  reset-arcs"; fi; \
+	exit $$status

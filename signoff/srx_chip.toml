@@ -68,7 +68,7 @@ reason = "the SPI shift logic runs only on spi_sclk, which stops between transfe
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_clk_rst.dp_release", "u_core.u_clk_rst.afe_hold", "u_core.u_clk_rst.u_afe_sync.stage2", "u_core.u_afe_rx.u_core_up.stage2"]
-reason = "chip and soft resets reach each clock domain through its own reset synchronizer"
+reason = "each reset is released in every clock domain through that domain's own reset synchronizer and asserts asynchronously; a soft-reset assertion that a clk_core register launches is timed through the clear arcs, on to the registers that load from the cleared ones, by the project's reset-arc check on the final database"
 
 [[crossing]]
 scheme = "synchroniser"
