@@ -196,8 +196,8 @@ The protocol rules on top of these, such as the lead of ``spi_cs_n`` before
 the first clock, are in the interface document (sections "AFE interface" and
 "SPI target").
 
-Setup and hold are met at all three corners in both modes (R28: setup
-+0.352 ns at slow in func, hold +0.034 ns at fast).
+Setup and hold are met at all three corners in both modes on the released
+chip (R39).
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +206,14 @@ Setup and hold are met at all three corners in both modes (R28: setup
      - Worst slack
      - Where
    * - setup
-     - +0.352 ns
-     - functional mode, slow corner
+     - +0.048 ns
+     - functional mode, slow corner, at sign-off
+   * - setup
+     - +3.06, +3.40 ns
+     - functional mode, typical and fast corners, the flow's timing on the extraction
    * - hold
-     - +0.134, +0.058 ns
-     - slow and typical corners
-   * - hold
-     - -0.026 ns
-     - fast corner, one endpoint
+     - +0.062, +0.050, +0.033 ns
+     - both modes, slow, typical and fast corners
 
 The records give only the worst path of each mode and corner, and the slack
 left at the AFE and SPI pins is not recorded.
@@ -296,7 +296,7 @@ Scan
 ----
 
 All flops are scan flops, stitched after placement into four chains of
-1,221 or 1,222 flops each (R28).
+1,221 or 1,222 flops each (R39).
 
 .. list-table::
    :header-rows: 1
@@ -344,16 +344,16 @@ the read data of the memories is forced to zero.
      - Run
    * - shift through all four chains in simulation of the final netlist
      - passes
-     - R28
+     - R39
    * - setup WNS at 25 MHz, slow, typical, fast
-     - +2.70, +3.76, +3.77 ns
-     - R28
-   * - hold WNS, slow, typical, fast
-     - +0.134, +0.058, +0.034 ns
-     - R28
+     - +2.92, +3.81, +3.79 ns
+     - R39
+   * - hold WNS, slow, typical, fast, worst of the two modes
+     - +0.062, +0.050, +0.033 ns
+     - R39
    * - shift-mode hold exceptions proven on the final netlist
-     - 273 pins of 3 exceptions
-     - R28
+     - 214 pins of 3 exceptions
+     - R39
 
 Only shift is constrained. There is no capture-mode constraint set and no
 ATPG pattern set, and capture timing and fault coverage are not known.
@@ -401,20 +401,20 @@ the extracted parasitics and the gate-level activity of the bench runs
      - Limit
      - Run
    * - search, full load (bench ``workload``)
-     - 23.30 mW
+     - 19.806 mW
      - 100%
      -
-     - R28
+     - R39
    * - locked (bench ``locked``)
-     - 11.13 mW
-     - 47.8%
+     - 8.634 mW
+     - 43.6%
      - 45%
-     - R28
+     - R39
    * - idle at the 120 Hz wake-up schedule (bench ``idle``)
-     - 2.88 mW
-     - 12.3%
+     - 1.788 mW
+     - 9.0%
      - 15%
-     - R28
+     - R39
    * - scan shift, BIST
      - not measured
      -
@@ -422,14 +422,14 @@ the extracted parasitics and the gate-level activity of the bench runs
      -
 
 The power check of sign-off runs the ``workload`` bench on the final netlist
-and counts all instances, memories and pads included. It gives 29.57 mW at
-the typical corner for the database of R28. The split between VDD and IOVDD
+and counts all instances, memories and pads included. It gives 25.40 mW at
+the typical corner for the database of R39. The split between VDD and IOVDD
 was not recorded, and the supply currents are not known.
 
-The static IR drop at full-load power, fed from the supply pads, is 0.15%
-(1.77 mV) on VDD and 0.12% (1.44 mV) on VSS, against 1.6% (R28). Dynamic drop, the IOVDD ring and current density
-were not analysed, and the current of the pads themselves is left out of the
-drop.
+The static IR drop at full-load power, fed from the supply pads, is 0.11%
+(1.37 mV) on the worst rail, against 1.6% (R39). Dynamic drop, the IOVDD ring
+and current density were not analysed, and the current of the pads
+themselves is left out of the drop.
 
 Hand-off views
 --------------
@@ -487,7 +487,6 @@ Open items
   check, which stands open as a tool problem because it counts the port pins
   on the bond pads. The route-layer check of the project finds no signal
   wire above Metal5.
-- The power ratios pass since R36 (locked 43.6% and idle 9.0% in R39).
 - Capture-mode constraints and ATPG patterns do not exist.
 - Supply sequencing, oscillator jitter and duty cycle, and the least
   ``rst_n`` pulse are not specified.

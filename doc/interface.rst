@@ -138,7 +138,8 @@ A sample that is already integrated is never taken out. An early marker inside
 a window's first 128 samples restarts that window's product-only pass (see the
 plan, section "Sample pipeline"). A word written while the FIFO is full is
 dropped, ``ERRORS.OVERFLOW`` counts, IRQ OVERFLOW is set and the burst open at
-that moment is flagged invalid. A dropped word takes no electrode count and no
+that moment is flagged invalid. A word leaves the FIFO within 6 core cycles of
+the rising edge of ``afe_clk`` that captures it. A dropped word takes no electrode count and no
 burst timer count, so the next marker is seen early and handled as the table
 above says. At the specified clock rates the FIFO never fills.
 
@@ -148,7 +149,9 @@ AFE_RUN is set, words are discarded until the first word with ``afe_frame``
 high, which becomes electrode 0, as after a reset of the receiver. AFE_RUN at 0
 holds the receiver's clk_afe side in reset in the same way as AFE_RESET, so
 both FIFO pointers clear, words still in the FIFO are lost and a burst in
-progress is flagged invalid.
+progress is flagged invalid. Words that ``afe_clk`` captures 12 core cycles or
+more after the write that clears AFE_RESET or DP_RESET, or sets AFE_RUN, takes
+effect are received.
 
 The AFE outputs ``afe_run`` and ``afe_gain`` change only on the rising edge of
 ``afe_conv_clk``. ``afe_conv_clk`` runs whenever ``osc_clk`` runs and the core
@@ -181,7 +184,8 @@ turnaround byte covers the clock-domain crossing. A transfer that ends early
 has no effect, except that a read whose address byte was complete may already
 have had its side effect (a ``REPORT_LO`` pop or a ``PROFILE_DATA`` increment).
 Extra clocks after the last bit are ignored. ``spi_cs_n`` high holds the SPI
-shift logic in reset.
+shift logic in reset, and ``spi_cs_n`` stays high at least 50 ns between
+transfers.
 
 While ``rst_n`` is low or the core reset synchronizer has not yet released the
 core, SPI requests are ignored: writes are lost and reads return zero. The soft
@@ -343,8 +347,19 @@ addresses read as zero and ignore writes.
 
 ``STATUS`` reads 0x0000_0000 after reset except NOISE_VALID, which becomes 1
 once the noise map has been initialised (384 cycles after the datapath leaves
-reset). WINNER reads 0 while WINNER_VALID is 0. TRACKING is 1 when the last
-winner select was a tracking step of the slot loop.
+reset). NOISE_VALID falls one core cycle after BIST_BUSY rises and stays 0
+until the noise map has been initialised again, 385 cycles after BIST_BUSY
+falls or after the DP_RESET release if that comes later. WINNER and
+WINNER_VALID give the result of the last winner select, so a burst without a
+winner clears WINNER_VALID. WINNER reads 0 while WINNER_VALID is 0. TRACKING
+is 1 when the last winner select was a tracking step of the slot loop.
+
+The winner select comes 402 core cycles after the last tip-window sample
+leaves the receiver FIFO, and the error in ``LOOP_STATE`` changes 29 cycles
+after that sample. WINNER, WINNER_VALID and TRACKING change at the select, and
+the loop writes ``TIP_START`` within 30 cycles after it. A tip window that ends
+while the noise map is being initialised, after DP_RESET or BIST, has its
+select, without a winner, up to 530 cycles after its last sample.
 
 Control fields
 ~~~~~~~~~~~~~~
@@ -483,7 +498,8 @@ the winner's re-read and the ring half during the ring pass. ``PROFILE_BURST``
 gives the burst number of the last complete snapshot.
 
 With ``CTRL.PROFILE_HOLD`` set, the hold takes effect only between complete
-snapshots. A snapshot already begun is finished, and STATUS.HOLD_ACTIVE rises
+snapshots. A snapshot begins at the winner select of its burst. A snapshot
+already begun is finished, and STATUS.HOLD_ACTIVE rises
 when it has been, so the host must wait for HOLD_ACTIVE before it reads. While
 the hold is active no snapshot is written and ``PROFILE_BURST`` does not
 change. Clearing PROFILE_HOLD ends the hold at once, and HOLD_ACTIVE falls.
@@ -532,7 +548,8 @@ A rising edge on ``bist_start`` (synchronized) or a write of 1 to
 ``CTRL.BIST_START`` runs March C- over all six memories through their BIST
 ports. ``bist_done`` and ``bist_fail`` hold the result until the next start,
 and ``BIST_RESULT`` names the failing memories. The noise map is initialised
-again when BIST ends. Because the memories read zero with ``test_mode`` high,
+again when BIST ends. After a run that passes, ``PROFILE_DATA`` reads zero
+until the next snapshot. Because the memories read zero with ``test_mode`` high,
 a BIST run in test mode reports every memory as failed. Its result stays when
 ``test_mode`` falls again, until the next start or reset.
 

@@ -112,9 +112,19 @@ Each sample is tagged on its way to the lanes with these flags:
 - early and late (see "Slot loop")
 - burst start, for the sample that opened the tip window
 
-An early marker accepted inside the first 128 samples of a window starts the
-count of 128 again. Each electrode then gets one product-only write after the
-marker.
+An early marker, or the marker that ends a discard or follows a receiver
+reset, accepted while a window's first pass is open (within 128 samples of
+the window's opening or of the last such restart) starts the count of 128
+again. Each electrode then gets one product-only write after the marker. A
+marker on the tip window's last sample or in the offset gap does not restart
+the count.
+
+A receiver reset inside a window flags the burst invalid and clears the burst
+timer, which counts the first sample after the reset as 0. The window keeps
+its position, so the lost words are not counted, and the next ``afe_frame``
+restarts electrode 0 and, inside the first pass, the count of 128. Unlike an
+early marker it does not count in ``ERRORS.FRAME``, and later tip windows are
+placed from the restarted timer.
 
 Accumulator addressing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -257,8 +267,13 @@ At winner select the loop does one of three things:
 
 - Tracking, when the winner equals w. The integrator becomes
   ``clamp(integ + err x KI, -2^23, 2^23 - 1)``, the correction is
-  ``c = clamp((err x KP + integ) >>> 8, -127, 127)`` with the new integrator,
-  and ``TIP_START`` becomes ``(TIP_START - c) mod P``.
+  ``c = clamp((err x KP + integ) >>> 8, -127, A)`` with the new integrator,
+  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. The advance limit A is
+  ``P - Pmin`` held to 0 to 127, where
+  ``Pmin = 128 x (TIP_FRAMES + RING_FRAMES) + RING_OFFSET + 256`` is the least
+  period. A step earlier therefore never opens two tip windows less than Pmin
+  samples apart, which the detector's schedule needs, and at the least period
+  the loop can only move the window later.
 - Hop, when the winner differs from w or is the first winner. The integrator
   holds and ``TIP_START`` is unchanged.
 - Acquisition, when there is no winner. ``TIP_START`` becomes
