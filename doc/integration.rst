@@ -257,9 +257,12 @@ The domains leave reset as follows.
    * - registers, SPI request side, BIST (clk_core)
      - ``rst_n``
      - two core cycles after ``rst_n`` rises
-   * - datapath, report FIFO, receiver read side (clk_core)
+   * - datapath, receiver read side (clk_core)
      - ``rst_n`` or ``CTRL.DP_RESET``
      - one core cycle after the core or after DP_RESET clears
+   * - report FIFO and report push (clk_core)
+     - ``rst_n``, and emptied by ``CTRL.DP_RESET`` on the edge on which the datapath reset asserts
+     - with the registers
    * - ``afe_run`` and ``afe_gain`` registers (half-rate clock)
      - ``rst_n``
      - on edges of the half-rate clock, the pins low until then

@@ -571,6 +571,17 @@ Resets
 
 ``rst_n`` is synchronized separately into clk_core, clk_half and clk_afe.
 
+``CTRL.DP_RESET`` asserts the datapath reset from a clk_core register
+(``dp_release``), and AFE_RESET, DP_RESET or AFE_RUN low hold the receiver's
+clk_afe side from another (``afe_hold``). Both clear their registers
+asynchronously, so the assertion runs through the clear arcs of those
+registers to any register that keeps its value and loads from them, in the
+same cycle. From release 1.2.2 the report push and the report FIFO stay out of
+the datapath reset and are cleared by DP_RESET synchronously, on the edge on
+which the datapath reset asserts, because their asynchronous clear reached
+the register file and the host gate late in that cycle. The other such paths
+are timed by ``make reset-arcs`` with the clear arcs enabled.
+
 The SPI shift logic has no synchronizer. It is reset while ``spi_cs_n`` is high
 and released by the falling edge of ``spi_cs_n``, half an SCLK period or more
 before the first rising edge.

@@ -598,9 +598,11 @@ for the reason given above, so it stays a survivor there.
 Release 1.2.2
 -------------
 
-Release 1.2.2 adds four patches to the ECO, applied after release 1.2's: the
+Release 1.2.2 adds five patches to the ECO, applied after release 1.2's: the
 slot loop's advance limit (plan, section "Slot loop"), the slice check's
-exemption of a pass that BIST cuts, and one bench part for each. The bench
+exemption of a pass that BIST cuts, the report push and report FIFO taken out
+of the datapath reset (plan, section "Resets"), and one bench part for each
+of the first two. The bench
 parts went into the runs ``windows`` and ``bist``.
 
 ``windows`` ends with a window-spacing part on an unbroken stream, with the
@@ -691,4 +693,10 @@ offsets from 6 to 252 cycles after the report and at no other.
 
 The soft-reset assertion paths that run through the clear and preset arcs of
 the registers are timed by ``make reset-arcs`` on the final database, in each
-mode at each corner (integration notes, section "Reset").
+mode at each corner. On the release 1.1 database, which release 1.2.1 shares
+outside its ECO, it fails at the slow corner in func mode on three endpoints,
+down to -1.033 ns: a report push cut by DP_RESET reaches ``irq_n``, a
+register-file clock gate and the host gate through 2.2 ns of hold delay cells
+on ``report_push``. The report path patch removes those paths, and no bench
+part stands for it, since the fault is one of timing. The bench runs pass on
+the patched RTL, so the FIFO's flush behaves at the ports as its clear did.
