@@ -579,7 +579,9 @@ registers to any register that keeps its value and loads from them, in the
 same cycle. From release 1.2.2 the report push and the report FIFO stay out of
 the datapath reset and are cleared by DP_RESET synchronously, on the edge on
 which the datapath reset asserts, because their asynchronous clear reached
-the register file and the host gate late in that cycle. The other such paths
+the register file and the host gate late in that cycle. The report push runs
+on the ungated core clock, so that no clock gate whose enable the datapath
+reset reaches decides whether it clears. The other such paths
 are timed by ``make reset-arcs`` with the clear arcs enabled.
 
 The SPI shift logic has no synchronizer. It is reset while ``spi_cs_n`` is high

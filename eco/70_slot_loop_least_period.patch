@@ -1,17 +1,22 @@
 --- a/rtl/slot_loop.sv
 +++ b/rtl/slot_loop.sv
-@@ -737,14 +737,24 @@ module slot_loop #(
+@@ -737,14 +737,29 @@ module slot_loop #(
      end
    end
  
 +  // A step earlier is held to the period's excess over its least value, so that two tip
-+  // windows never open closer than the detector's schedule allows.
++  // windows never open closer than the detector's schedule allows. The excess is registered
++  // because the settings arrive on the late clock of the register file.
 +  logic [17:0] least_period;
 +  logic [17:0] period_excess;
 +  logic [7:0]  advance_limit;
 +
-+  assign least_period  = {6'(cfg_tip_frames) + 6'(cfg_ring_frames), 7'd0} + {2'b00, cfg_ring_offset} + 18'd256;
-+  assign period_excess = {2'b00, cfg_burst_period} - least_period;
++  assign least_period = {6'(cfg_tip_frames) + 6'(cfg_ring_frames), 7'd0} + {2'b00, cfg_ring_offset} + 18'd256;
++
++  always_ff @(posedge clk) begin
++    period_excess <= {2'b00, cfg_burst_period} - least_period;
++  end
++
 +  assign advance_limit = period_excess[17] ? 8'd0 : (period_excess > 18'd127) ? 8'd127 : {1'b0, period_excess[6:0]};
 +
    // The limit is picked by the sign and the in-range value is the outer choice. A constant on

@@ -9,13 +9,15 @@
    input  logic                      test_mode,
    input  logic [6:0]                cfg_rows,
    input  logic [2:0]                cfg_noise_alpha,
-@@ -860,12 +862,20 @@ module detector #(
+@@ -860,12 +862,22 @@ module detector #(
    assign position     = position_sum[12] ? 12'd0 : position_sum[11:0];
  
    // REPORT
 +  // The push stays out of the datapath reset and is cleared by DP_RESET on the edge on which
 +  // that reset asserts. Cleared asynchronously, it reached the register file late in that cycle.
-+  always_ff @(posedge clk_control or negedge rst_reg_n) begin
++  // It runs on the ungated clock, so that no gate whose enable that reset reaches decides
++  // whether it clears.
++  always_ff @(posedge clk_mem or negedge rst_reg_n) begin
 +    if (!rst_reg_n) begin
 +      report_push <= 1'b0;
 +    end else begin
@@ -32,6 +34,15 @@
        if (centroid_step & (centroid_phase == 2'd3)) begin
          case ({step == RING_CENTROID, centroid_column})
            2'b00:   report_data[47:36] <= position;
+@@ -1134,7 +1146,7 @@ module detector #(
+                     | divider_start | centroid_step                                   // divider_start
+                     | centroid_step | centroid_column | (centroid_phase != 2'd0)      // centroid_column, centroid_phase
+                     | divider_active                                                  // u_divider
+-                    | report_push | centroid_step                                     // report_push, report_data
++                    | centroid_step                                                   // report_data
+                     | bist_busy | abandon | select_done
+                     | ((step == RING_CENTROID) & centroid_done & snapshot_on)         // snapshot_on, profile_burst
+                     | busy | (step != IDLE) | (step_next != IDLE) | tip_pending | tip_last_seen;  // busy
 --- a/rtl/report_fifo.sv
 +++ b/rtl/report_fifo.sv
 @@ -2,6 +2,7 @@
