@@ -1,20 +1,25 @@
 --- a/rtl/slot_loop.sv
 +++ b/rtl/slot_loop.sv
-@@ -737,14 +737,29 @@ module slot_loop #(
+@@ -737,14 +737,34 @@ module slot_loop #(
      end
    end
  
 +  // A step earlier is held to the period's excess over its least value, so that two tip
-+  // windows never open closer than the detector's schedule allows. The excess is registered
-+  // because the settings arrive on the late clock of the register file.
-+  logic [17:0] least_period;
-+  logic [17:0] period_excess;
++  // windows never open closer than the detector's schedule allows. The settings arrive on
++  // the register file's late clock, so the excess is formed in two registered steps while
++  // the loop works, three cycles or more before the clamp reads it.
++  logic        loop_busy;
++  logic [16:0] period_less_offset;  // P - RING_OFFSET, signed
++  logic [17:0] period_excess;       // P - RING_OFFSET - 128 x (TIP_FRAMES + RING_FRAMES + 2), signed
 +  logic [7:0]  advance_limit;
 +
-+  assign least_period = {6'(cfg_tip_frames) + 6'(cfg_ring_frames), 7'd0} + {2'b00, cfg_ring_offset} + 18'd256;
++  assign loop_busy = loop_step != LOOP_IDLE;
 +
 +  always_ff @(posedge clk) begin
-+    period_excess <= {2'b00, cfg_burst_period} - least_period;
++    if (loop_busy) begin
++      period_less_offset <= {1'b0, cfg_burst_period} - {1'b0, cfg_ring_offset};
++      period_excess      <= {period_less_offset[16], period_less_offset} - {6'(cfg_tip_frames) + 6'(cfg_ring_frames) + 6'd2, 7'd0};
++    end
 +  end
 +
 +  assign advance_limit = period_excess[17] ? 8'd0 : (period_excess > 18'd127) ? 8'd127 : {1'b0, period_excess[6:0]};
