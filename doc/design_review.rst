@@ -28,7 +28,9 @@ design, and the plan was completed there. We give for each the fix and the
 test or run that covers it. Run numbers (R06, R13) refer to the run records.
 
 Rows 50 to 52 were found after release 1.2.1, in simulation of its RTL and in
-its constraints, and are fixed by release 1.2.2.
+its constraints. Rows 51 and 52 are fixed by patches of the ECO. The fix of
+row 50 is a patch that is written and simulated but not in the layout, because
+its logic missed setup in the ECO (R41).
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +342,15 @@ in the text.
    * - 50
      - At the least burst period a tracking step of up to 127 samples opens the next tip window before the detector has finished the burst before. With WINDOW 0x12 at 640 samples the next error is formed partly on the old peak electrode (-126 for -127), and with WINDOW 0x11 at 512 samples reports come up to 726 cycles late and later bursts are lost without a report.
      - high
-     - Fixed by a patch of release 1.2.2. A correction that moves the window earlier is limited to the period's excess over its least value, so two tip windows never open less than the least period apart (plan, section "Slot loop").
-     - bench ``windows`` (window-spacing part at the least period and 50 above it)
+     - Open. The patch in ``eco/staged/`` limits a correction that moves the window earlier to the period's excess over its least value, so that two tip windows never open less than the least period apart. It passes the bench with its own bench part, but its subtractions, fed from the register file's late clock, missed setup by 2.7 to 3.5 ns in the ECO (R41), so it is not applied.
+     - bench ``windows`` with the staged patches (window-spacing part at the least period, 50 above it and 4,146 above it)
    * - 51
      - A BIST start during a detector pass stops the noise reads at once while lane reads already issued still load the slices, so a slice's own check of its magnitude queue fires in simulation although the outcome is the one the interface document gives.
      - low
-     - Fixed by a patch of release 1.2.2. The check is left off from a BIST start until the next pass clears the queue, and it still guards every pass that completes.
+     - Fixed by a patch of the ECO. The check is left off from a BIST start until the next pass clears the queue, and it still guards every pass that completes.
      - bench ``bist`` (starts in the tip pass, around the winner select and in the noise update)
    * - 52
      - Sign-off times no path through a clear or preset arc, so the assertion of DP_RESET or AFE_RESET, launched by a clk_core register, is untimed on its way through the cleared registers to registers that keep their values, such as ``TIP_START`` and the receiver's read pointers.
      - medium
      - The project's reset-arc check times these paths with the arcs enabled, on the final database in both modes at every corner. The crossing waiver of both sign-off configurations now gives this reason.
-     - ``make reset-arcs`` in ``make signoff`` (R41)
+     - ``make reset-arcs`` in ``make signoff``; the report path patch of the ECO (R41)

@@ -267,13 +267,11 @@ At winner select the loop does one of three things:
 
 - Tracking, when the winner equals w. The integrator becomes
   ``clamp(integ + err x KI, -2^23, 2^23 - 1)``, the correction is
-  ``c = clamp((err x KP + integ) >>> 8, -127, A)`` with the new integrator,
-  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. The advance limit A is
-  ``P - Pmin`` held to 0 to 127, where
-  ``Pmin = 128 x (TIP_FRAMES + RING_FRAMES) + RING_OFFSET + 256`` is the least
-  period. A step earlier therefore never opens two tip windows less than Pmin
-  samples apart, which the detector's schedule needs, and at the least period
-  the loop can only move the window later.
+  ``c = clamp((err x KP + integ) >>> 8, -127, 127)`` with the new integrator,
+  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. A step earlier can open
+  the next tip window up to 127 samples less than P after this one, which at
+  a period below the least period plus 127 breaks the detector's schedule
+  (design review, row 50).
 - Hop, when the winner differs from w or is the first winner. The integrator
   holds and ``TIP_START`` is unchanged.
 - Acquisition, when there is no winner. ``TIP_START`` becomes
@@ -576,7 +574,7 @@ Resets
 clk_afe side from another (``afe_hold``). Both clear their registers
 asynchronously, so the assertion runs through the clear arcs of those
 registers to any register that keeps its value and loads from them, in the
-same cycle. From release 1.2.2 the report push and the report FIFO stay out of
+same cycle. With the ECO's report path patch the report push and the report FIFO stay out of
 the datapath reset and are cleared by DP_RESET synchronously, on the edge on
 which the datapath reset asserts, because their asynchronous clear reached
 the register file and the host gate late in that cycle. The report push runs

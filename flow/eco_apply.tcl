@@ -136,6 +136,35 @@ foreach inst $::eco_new_insts {
     dict set placed $inst 1
   }
 }
+# A cell whose nets are all large, such as a tie cell, takes the mean place of
+# the placed cells on those nets.
+foreach inst $::eco_new_insts {
+  if { [dict exists $placed $inst] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell ne $inst && ([dict exists $before_insts [$cell getName]] || [dict exists $placed $cell]) } {
+        lassign [$cell getLocation] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr count
+      }
+    }
+  }
+  if { $count > 0 } {
+    $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    dict set placed $inst 1
+  }
+}
 foreach inst $::eco_new_insts {
   if { ![dict exists $placed $inst] } {
     utl::error FLW 980 "New cell [$inst getName] has no placed neighbour."
