@@ -466,6 +466,17 @@ Runs
      - 0.672
      - 34,474 and 34,433 synthesized (base, ECO)
      - third build, extra rules (``r40_third_build_extra_drc.rst``)
+   * - R41
+     - 0ce4955 (base), a26713c (ECO)
+     - empty build folder: base again, then the ECO with the slice check, report path and BIST bench patches (three earlier tries with the slot loop limit missed setup); ECO timing and ``make reset-arcs``, no sign-off run
+     - +0.039 (func, slow, the ECO's timing)
+     - 0
+     - +0.032 (func and shift, fast)
+     - 0
+     - not run
+     - 0.672
+     - 127 cells added by the ECO
+     - faults after release 1.2.1 (``r41_eco_faults.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
 R24, R28 to R31, R33 to R36, R38 and R39 (extracted parasitics, one corner a session), the hold ECO's own timing

@@ -18,85 +18,78 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2.1 is the run R39 (`runs/r39_electrical_release.rst`). It is
-release 1.2 (R38, `runs/r38_eco_release.rst`) with its two electrical misses
-mended in the flow: release 1.1 rebuilt from a clean clone, and on its final
-database the functional ECO that fixes two faults of the design. A SPI
-transfer that starts while `rst_n` is low is ignored to its end (design
-review, row 29), and BIST keeps the memories' datasheet rule of no access in
-the cycle before or after BIST_EN changes (row 23), which makes a run two
-cycles longer. The changes are patches in `eco/`, since the RTL, bench and
-constraints of release 1.1 are frozen, and the ECO is a script on the routed
-database (plan, section "Functional ECO of release 1.2").
-
-`make signoff` in the clean clone at 4c8bb5e (built there from bd00f5c
-onwards, see the record) gave
+The released part is release 1.2.1, the run R39 (`runs/r39_electrical_release.rst`,
+tag `v1.2.1`): release 1.1 rebuilt from a clean clone, with one functional ECO
+on its final database (plan, section "Functional ECO of release 1.2"). Its
+`make signoff` gave
 
     SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN srx_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
 
-and every project check passed on the ECO'd chip, the power ratios among them
-(locked 43.6%, idle 9.0%), as did the hand-off reports. Both record checks
-passed. `make signoff-release` on the ECO's configuration gave SIGNOFF FAIL
-with routing as its only failure, because the release bars fail every open
-row. The design is **not signed off**: the one open item in each
+and every project check of that release passed. R40 built it twice more to
+the same bytes. The design is **not signed off**: the one open item in each
 configuration is the routing top-layer check, under a `tool:` row, since it
 counts the 40 port pins that the pad ring puts on the bond pads (TopMetal2),
 where no wire runs; every routed signal segment is on Metal1 to Metal5
 (`make route-layers`).
 
-After release 1.2.1, the sign-off command was installed again (still 1.6d),
-and R40 (`runs/r40_third_build_extra_drc.rst`) built 337a562, whose design
-and flow files are release 1.2.1's, once more from an empty clone in 92
-minutes. Its netlists, final
-databases, DEFs and finished GDS files match R39's byte for byte, and every
-sign-off figure is R39's. The routing rows still list the same 40 bond-pad
-pins. The kit's extra DRC rules, left out up to R39, passed on that GDS in
-1 h 42 min, so the ECO's configuration now runs them. `make signoff` at
-11a66db gave the same two verdicts as above, with the ECO's DRC over the main
-rules, the extra rules and density, in 100 minutes from the built files.
+Three faults were found after release 1.2.1 (design review, rows 50 to 52),
+and main holds their fixes as patches, since the RTL, bench and constraints of
+release 1.1 are frozen:
 
-What release 1.2.1 closes, beyond release 1.2:
+- The slot loop's tracking step may move the tip window up to 127 samples
+  earlier, so below the least burst period plus 127 the next window can open
+  before the detector has finished the burst before. The next loop error is
+  then formed partly on the wrong electrode, and reports come late or are
+  lost. The fix, which limits a step earlier to the period's excess over its
+  least value, and its bench part are in `eco/staged/`. They pass the bench,
+  coverage and mutant checks, but the fix's subtractions, fed from the
+  register file's late clock, missed setup by 2.7 to 3.5 ns in the ECO (R41),
+  so `make eco-src` does not apply them and this fault is **open**. It needs a
+  new layout run rather than an ECO.
+- A BIST start in the middle of a detector pass fired the detector slice's own
+  queue check in simulation. The check now skips a pass that BIST cuts, with
+  a bench part in the run `bist` that fails on the release 1.2.1 RTL.
+- A soft-reset assertion is cleared asynchronously from a clk_core register,
+  and no sign-off check timed its paths through the clear arcs. `make
+  reset-arcs` now times them on the final database in both modes at every
+  corner, and runs in `make signoff`. On the release 1.1 database it fails on
+  three endpoints (down to -1.033 ns at slow): the asynchronous clear of the
+  report push reaches `irq_n` and two clock gates late. The ECO now takes the
+  report push and the report FIFO out of the datapath reset and clears them by
+  DP_RESET on the edge on which that reset asserts.
 
-- the ECO's SPI shift-reset gate, at 4.0 ns and 315 fF in R38 against 2.5 ns
-  and 300 fF: the ECO now puts a repeater every 500 um between a new gate and
-  its buffer trunk (82 fF and 1.07 ns on the extraction);
-- the base's slice score flop at 304.8 fF against 300 fF: the base's last
-  hold-ECO round now sizes up the driver of each net over a limit on the
-  extraction. Sign-off's electrical check passes in both configurations;
-- a second full build of R38's base from a clean clone, which matched R38
-  byte for byte in the final database, netlist, DEF and finished GDS, and a
-  second clone that built the R39 base and ECO to the same bytes. Both ran
-  on this machine;
-- the port skew figure, which R38 read as a rise to 0.434 ns against a
-  0.5 ns bar: it is the worst item over all clocks, `clk_spi` (bar 3 ns) in
-  R36 and R38 alike, and `clk_core` in func mode is 0.081 ns.
-
-Release 1.2 closed review rows 23 and 29, each with bench cases that fail on
-the release 1.1 RTL and pass on the patched RTL (verification document,
-section "Release 1.2"), the flow's dependence on memory addresses
-(`runs/r37_repeat_build.rst`), a review of the detector control gate and of
-the ECO's fixes (rows 39 to 49), and a layout picture that shows the macros,
-the units and the placed cells, with a close-up of lane tile 0 and its memory
-(`runs/lane_tile.png`).
+R41 (`runs/r41_eco_faults.rst`) built that ECO on a fresh base. It closed
+setup and hold in both modes at every corner on its own extraction (+0.039 ns
+setup and +0.032 ns hold at worst), but `make reset-arcs` fails on it at
+-2.422 ns (slow, func): the ECO clocked the report push from the pad side of
+the tree, and the cleared detector step reaches its data input late, though
+DP_RESET then holds that input at 0, which the timing check cannot see. The
+ECO with these patches has not been through `make signoff`, its frozen and
+goal tables still describe release 1.2.1's ECO, and no release carries it. A
+`make signoff` of main therefore builds this ECO, not release 1.2.1; the tag
+`v1.2.1` builds the release.
 
 What stays open:
 
 - the routing top-layer item of both configurations, under `tool:` rows;
+- the slot loop at the least burst period (review row 50), whose fix is in
+  `eco/staged/` and not in the layout;
+- the soft-reset paths through the clear arcs (`make reset-arcs`, review row
+  52), listed in `signoff/pending` with R41's figure;
 - four bench mutants survive sign-off's check on the patched RTL (28 of 30
   and 18 of 20): a constant bit in the slot loop's negation (equivalent), the
   root gate's enable stuck at 1 (power only; the project's clock-stop check
   catches it), the divider's `active` term (power only; the control-gate
   proof catches it) and `acc_wr_en` without reset;
-- the kit's extra DRC rules on the base, which is only the ECO's start (the
-  ECO'd chip runs them since R40);
+- the kit's extra DRC rules on the base, which is only the ECO's start;
 - a chip reset in the middle of a BIST run can still break the BIST_EN rule
   for one access (review row 42);
 - no build was made on another machine, so whether builds on different
   machines agree is not known.
 
-Releases 1.2, 1.1 and 1.0 are the tags `v1.2` (R38), `v1.1` (R36) and
-commit 5b830fa (R24).
+Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
+`v1.1` (R36) and commit 5b830fa (R24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,6 +114,7 @@ commit 5b830fa (R24).
 | Scan shift through the four chains, final netlist | passes | passes, 1,221, 1,222, 1,222 and 1,222 flops | R39 |
 | BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its release 1.2 length | R39 |
 | Equivalence of the final netlist with the resynthesised one | every register and output | passes | R39 |
+| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | -1.033 ns on the release 1.1 database, which release 1.2.1 keeps outside its ECO (slow, func; 3 endpoints); -2.422 ns on R41's ECO (2 endpoints) | R41 |
 | Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R39 |
 | Detailed route | no violation | 0 violations, no antenna violation | R39 |
 | LVS | clean | clean | R39 |
@@ -169,9 +163,9 @@ placed figure with the ECO's added cell area), the routing layers (`make
 route-layers`), the clock-gated share, the four-state reset check, the
 datapath clock stop (`make clock-stop`), the proof of the detector control
 gate against the last commit without it (`make control-gate-proof`, on the
-detector of release 1.1, since the ECO changes only two of its port
-connections) and the proof of the shift-mode hold exceptions (`make
-shift-exceptions`). Once the sign-off runs have ended, `make handoff-reports`
+detector of release 1.1), the proof of the shift-mode hold exceptions (`make
+shift-exceptions`) and the soft-reset paths through the clear arcs (`make
+reset-arcs`). Once the sign-off runs have ended, `make handoff-reports`
 adds the ECO's reports to the hand-off. The ECO's configuration runs the
 kit's extra DRC rules, which take most of the sign-off time (99 minutes in
 R40); the base's leaves them out, as the release bars do above 10,000 cells.
@@ -231,7 +225,7 @@ not committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as locked at release 1.1 |
-| `eco/` | the release 1.2 changes to RTL, bench and constraints as patches, and the ECO's design file |
+| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches, and the ECO's design file; `eco/staged/` holds patches that the ECO does not apply |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | generated bench vectors; `tests/xcheck/` the reset-check bench; `tests/scan/` the scan shift bench and its fault test |
