@@ -26,7 +26,7 @@ on its final database (plan, section "Functional ECO of release 1.2"). Its
     SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN srx_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
 
-and every project check of that release passed. R40 built it twice more to
+and every project check of that release passed. R40 built it once more to
 the same bytes. The design is **not signed off**: the one open item in each
 configuration is the routing top-layer check, under a `tool:` row, since it
 counts the 40 port pins that the pad ring puts on the bond pads (TopMetal2),
