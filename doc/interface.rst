@@ -355,8 +355,9 @@ winner clears WINNER_VALID. WINNER reads 0 while WINNER_VALID is 0. TRACKING
 is 1 when the last winner select was a tracking step of the slot loop.
 
 The winner select comes 402 core cycles after the last tip-window sample
-leaves the receiver FIFO, and the error in ``LOOP_STATE`` changes 29 cycles
-after that sample. WINNER, WINNER_VALID and TRACKING change at the select, and
+leaves the receiver FIFO when the detector has finished the burst before
+(see "Where requests meet"), and the error in ``LOOP_STATE`` changes 29
+cycles after that sample. WINNER, WINNER_VALID and TRACKING change at the select, and
 the loop writes ``TIP_START`` within 30 cycles after it. A tip window that ends
 while the noise map is being initialised, after DP_RESET or BIST, has its
 select, without a winner, up to 530 cycles after its last sample.
