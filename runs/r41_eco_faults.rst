@@ -132,7 +132,10 @@ clock from the pad side of the tree, 0.78 ns after the source against about
 cleared detector step into its data input arrives 2.4 ns too late for it.
 DP_RESET itself holds that input at 0 in the cycles concerned, but the timing
 check cannot see this, so the miss stands in ``signoff/pending`` with this
-cause. The ECO's frozen and goal tables were not brought to this ECO.
+cause. The frozen check passed on it (7 of 7) once its exception list named
+the 58 swept cells and the report push's new clock buffer, and the goals
+passed: 162 cells added, 58 removed, 0 resized, 0 moved, 454 nets routed
+again.
 
 What was not run
 ----------------

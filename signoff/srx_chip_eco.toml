@@ -149,21 +149,32 @@ extra_rules = true
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/srx_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The clock tree gains the two new registers, the inverter that clocks the
-# transfer flag on the falling edge of spi_cs_n, and that pin's pad, which
-# now drives a clock. The other names are the cells that the sweep removes:
-# the gates of the replaced cones in the BIST sequencer and the SPI target,
-# and the buffers and hold cells that drove only them (listed in the ECO's
-# report 5_2_route_eco_cells.txt). Since R39 the base's last hold-ECO round
-# sizes up the slice flop whose output was over its limit, so the ECO resizes
-# no start cell.
+# The clock tree gains the BIST enable register, the transfer flag with the
+# inverter that clocks it on the falling edge of spi_cs_n and that pin's pad,
+# which now drives a clock, and the report push, which moves to the ungated
+# core clock through a buffer of its own in place of a clock buffer of the
+# start. The other names are the cells that the sweep removes: the gates of
+# the replaced cones and the buffers and hold cells that drove only them
+# (listed in the ECO's report 5_2_route_eco_cells.txt).
 except = ["u_core.u_mbist.bist_en$_DFFE_PN0P_", "u_core.u_spi.transfer_armed$_DFF_NN0_", "eco_u_core.u_spi._346_",
-          "u_pad_spi_cs_n",
-          "fanout7085", "fanout7086", "fanout7087", "fanout7088", "fanout7089", "fanout7090",
-          "fanout7091", "hold8571", "hold8572", "load_slew7104", "u_core.u_mbist._422_", "u_core.u_mbist._423_",
-          "u_core.u_mbist._424_", "u_core.u_mbist._714_", "u_core.u_mbist._747_", "u_core.u_mbist._748_", "u_core.u_spi._320_", "wire7099",
-          "wire7101", "wire7102", "wire7106", "wire7107"]
-reason = "the ECO adds these registers and the flag's clock inverter to the tree, and removes the gates and buffers of the cones that it replaces"
+          "u_pad_spi_cs_n", "eco_clock_buffer359459", "eco_u_core.u_clk_rst._23_",
+          "u_core.u_detector.report_push$_DFF_PN0_", "fanout5353", "fanout6421", "fanout7085", "fanout7086",
+          "fanout7087", "fanout7088", "fanout7089", "fanout7090", "fanout7091", "hold8571", "hold8572",
+          "load_slew7104", "u_core.u_mbist._422_", "u_core.u_mbist._423_", "u_core.u_mbist._424_",
+          "u_core.u_mbist._714_", "u_core.u_mbist._747_", "u_core.u_mbist._748_", "u_core.u_report_fifo._1301_",
+          "u_core.u_report_fifo._1309_", "u_core.u_report_fifo._1311_", "u_core.u_report_fifo._1312_",
+          "u_core.u_report_fifo._1314_", "u_core.u_report_fifo._1315_", "u_core.u_report_fifo._1317_",
+          "u_core.u_report_fifo._1318_", "u_core.u_report_fifo._1320_", "u_core.u_report_fifo._1321_",
+          "u_core.u_report_fifo._1323_", "u_core.u_report_fifo._1324_", "u_core.u_report_fifo._1325_",
+          "u_core.u_report_fifo._2536_", "u_core.u_report_fifo._2537_", "u_core.u_report_fifo._2538_",
+          "u_core.u_report_fifo._2539_", "u_core.u_report_fifo._2541_", "u_core.u_report_fifo._2542_",
+          "u_core.u_report_fifo._2543_", "u_core.u_report_fifo._2544_", "u_core.u_report_fifo._2545_",
+          "u_core.u_report_fifo._2546_", "u_core.u_report_fifo._2547_", "u_core.u_report_fifo._2548_",
+          "u_core.u_report_fifo._2549_", "u_core.u_report_fifo._2550_", "u_core.u_report_fifo._2551_",
+          "u_core.u_report_fifo._2552_", "u_core.u_report_fifo._2553_", "u_core.u_report_fifo._2554_",
+          "u_core.u_report_fifo._2566_", "u_core.u_report_fifo._2585_", "u_core.u_spi._320_", "wire7099", "wire7101",
+          "wire7102", "wire7106", "wire7107"]
+reason = "the ECO adds these registers and the flag's clock inverter to the tree, moves the report push to the ungated clock, and removes the gates and buffers of the cones that it replaces"
 
 # ECO TARGETS
 # The patch adds about 60 cells and the electrical and timing repair a few

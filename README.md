@@ -65,8 +65,9 @@ setup and +0.032 ns hold at worst), but `make reset-arcs` fails on it at
 -2.422 ns (slow, func): the ECO clocked the report push from the pad side of
 the tree, and the cleared detector step reaches its data input late, though
 DP_RESET then holds that input at 0, which the timing check cannot see. The
-ECO with these patches has not been through `make signoff`, its frozen and
-goal tables still describe release 1.2.1's ECO, and no release carries it. A
+ECO's frozen check (with its exception list brought to this ECO) and goals
+pass on it (162 cells added, 58 removed, 0 resized or moved, 454 nets routed
+again), but it has not been through `make signoff`, and no release carries it. A
 `make signoff` of main therefore builds this ECO, not release 1.2.1; the tag
 `v1.2.1` builds the release.
 
