@@ -143,5 +143,4 @@ What was not run
 ``make signoff`` and ``make signoff-release`` on this ECO, the record check,
 and the project checks other than ``make reset-arcs``. The control-gate
 proof covers the detector of release 1.1, and the report path patch takes one
-term out of that gate's enable, which no proof has covered. The ECO's frozen and
-goal tables still describe release 1.2.1's ECO.
+term out of that gate's enable, which no proof has covered.
