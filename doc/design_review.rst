@@ -28,9 +28,7 @@ design, and the plan was completed there. We give for each the fix and the
 test or run that covers it. Run numbers (R06, R13) refer to the run records.
 
 Rows 50 to 52 were found after release 1.2.1, in simulation of its RTL and in
-its constraints. Rows 51 and 52 are fixed by patches of the ECO. The fix of
-row 50 is a patch that is written and simulated but not in the layout, because
-its logic missed setup in the ECO (R41).
+its constraints. Each is fixed by a patch of the ECO (R42).
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +340,8 @@ in the text.
    * - 50
      - At the least burst period a tracking step of up to 127 samples opens the next tip window before the detector has finished the burst before. With WINDOW 0x12 at 640 samples the next error is formed partly on the old peak electrode (-126 for -127), and with WINDOW 0x11 at 512 samples reports come up to 726 cycles late and later bursts are lost without a report.
      - high
-     - Open. The patch in ``eco/staged/`` limits a correction that moves the window earlier to the period's excess over its least value, so that two tip windows never open less than the least period apart. It passes the bench with its own bench part, but its subtractions, fed from the register file's late clock, missed setup by 2.7 to 3.5 ns in the ECO (R41), so it is not applied.
-     - bench ``windows`` with the staged patches (window-spacing part at the least period, 50 above it and 4,146 above it)
+     - Fixed by a patch of the ECO. A correction that moves the window earlier is held to the period's excess over its least value, so that two tip windows never open less than the least period apart. The loop's shared adder forms the excess in three more loop steps, from settings first loaded into a free register, and ``TIP_START`` is still written within 30 cycles of the select (29 at the largest gains).
+     - bench ``windows`` (window-spacing part at the least period, 50 above it and 4,146 above it)
    * - 51
      - A BIST start during a detector pass stops the noise reads at once while lane reads already issued still load the slices, so a slice's own check of its magnitude queue fires in simulation although the outcome is the one the interface document gives.
      - low

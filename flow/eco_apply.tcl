@@ -183,6 +183,9 @@ proc nearest { inst candidates } {
   set best_distance 1e30
   foreach name $candidates {
     set other [$::block findInst $name]
+    if { $other eq $inst } {
+      continue
+    }
     set length [distance $inst $other]
     if { $length < $best_distance } {
       set best $other
@@ -193,12 +196,21 @@ proc nearest { inst candidates } {
 }
 
 # CLOCKS
-# A new register takes the leaf clock net of the nearest release register on
-# the same source, so that it sits on the tree at the depth of its neighbours.
+# A new register, or a release register that the ECO moves to another clock,
+# takes the leaf clock net of the nearest other release register on the same
+# source, so that it sits on the tree at the depth of its neighbours.
 foreach entry $::eco_clock_pins {
   lassign $entry inst pin key
   set sibling [nearest $inst [dict get $::eco_clock_siblings $key]]
-  [$inst findITerm $pin] connect [[$sibling findITerm CLK] getNet]
+  if { $sibling eq "" } {
+    utl::error FLW 983 "Register [$inst getName] has no other register on its clock source."
+  }
+  set term [$inst findITerm $pin]
+  if { [$term getNet] ne "NULL" } {
+    lappend ::eco_old_nets [$term getNet]
+    $term disconnect
+  }
+  $term connect [[$sibling findITerm CLK] getNet]
   utl::report "Clock of [$inst getName] from the leaf net of [$sibling getName]."
 }
 

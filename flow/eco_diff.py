@@ -445,9 +445,13 @@ def main():
             inst_ref = f"[$block findInst {tcl_word(new_names[name])}]"
         else:
             inst_ref = f"[$block findInst {tcl_word(routed_anchor(name).getName())}]"
-        if pin == "CLK" and name in new_anchors:
+        # A register that keeps its place but changes clock source is treated
+        # like a new one, since the source's net in the routed database is the
+        # root of its tree.
+        if pin == "CLK" and eco_net is not None:
             clock_key = eco.signature(eco_net)
-            if clock_key in siblings:
+            others = [n for n in siblings.get(clock_key, []) if name in new_anchors or n != routed_anchor(name).getName()]
+            if others:
                 used_keys.add(clock_key)
                 lines.append(f"lappend ::eco_clock_pins [list {inst_ref} {pin} {tcl_word(clock_key)}]")
                 rewired.append((name, pin, "clock of " + plain(siblings[clock_key][0])))

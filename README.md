@@ -226,7 +226,7 @@ not committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as locked at release 1.1 |
-| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches, and the ECO's design file; `eco/staged/` holds patches that the ECO does not apply |
+| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches, and the ECO's design file |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | generated bench vectors; `tests/xcheck/` the reset-check bench; `tests/scan/` the scan shift bench and its fault test |
