@@ -28,7 +28,6 @@ BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/srx_chip/base
 ECO_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 ifeq ($(FLOW_VARIANT),eco)
-eco_inputs += flow/eco_round4.tcl
 ecoapply_inputs = flow/eco_diff.py flow/eco_apply.tcl flow/lib.tcl
 
 $(RESULTS)/5_route.odb: $(RESULTS)/1_synth.odb $(BASE_RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb \
@@ -54,7 +53,7 @@ $(ECO_DB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	SRX_ECO_ROUND=4 SRX_ECO_INPUT=$(abspath $<) SRX_ECO_SPEF_IN=$(abspath $(ECO_SPEF))/before \
 	  SRX_ECO_ODB=$(abspath $(@:.odb=_unchecked.odb)) \
 	  $(ORFS) run CORNERS="slow typ fast" TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
-	  RUN_SCRIPT=flow/eco_round4.tcl RUN_LOG_NAME_STEM=5_4_eco_round4
+	  RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_round4
 	SRX_ECO_EXTRACT_DB=$(abspath $(@:.odb=_unchecked.odb)) SRX_ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/after \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after
 	$(MAKE) --no-print-directory eco-timing ECO_TIMING_DB=$(@:.odb=_unchecked.odb) \

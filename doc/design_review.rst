@@ -28,7 +28,9 @@ design, and the plan was completed there. We give for each the fix and the
 test or run that covers it. Run numbers (R06, R13) refer to the run records.
 
 Rows 50 to 52 were found after release 1.2.1, in simulation of its RTL and in
-its constraints. Each is fixed by a patch of the ECO (R42).
+its constraints. Rows 51 and 52 are fixed by patches of the ECO. The fix of
+row 50 is a patch that is written and simulated but not in the layout, because
+its logic missed setup in the ECO (R41, R42).
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +342,8 @@ in the text.
    * - 50
      - At the least burst period a tracking step of up to 127 samples opens the next tip window before the detector has finished the burst before. With WINDOW 0x12 at 640 samples the next error is formed partly on the old peak electrode (-126 for -127), and with WINDOW 0x11 at 512 samples reports come up to 726 cycles late and later bursts are lost without a report.
      - high
-     - Fixed by a patch of the ECO. A correction that moves the window earlier is held to the period's excess over its least value, so that two tip windows never open less than the least period apart. The loop's shared adder forms the excess in three more loop steps, from settings first loaded into a free register, and ``TIP_START`` is still written within 30 cycles of the select (29 at the largest gains).
-     - bench ``windows`` (window-spacing part at the least period, 50 above it and 4,146 above it)
+     - Open. The patch in ``eco/staged/`` limits a correction that moves the window earlier to the period's excess over its least value, so that two tip windows never open less than the least period apart. It passes the bench with its own bench part, but it missed setup at the slow corner in the ECO: by 2.7 to 3.5 ns with its own subtractions fed from the register file's late clock (R41), and by 1.4 to 2.2 ns after repair with the excess formed on the loop's shared adder, which the ECO builds again from unsized cells (R42). It is not applied, and needs a new layout run.
+     - bench ``windows`` with the staged patches (window-spacing part at the least period, 50 above it and 4,146 above it)
    * - 51
      - A BIST start during a detector pass stops the noise reads at once while lane reads already issued still load the slices, so a slice's own check of its magnitude queue fires in simulation although the outcome is the one the interface document gives.
      - low

@@ -504,3 +504,9 @@ Open items
   are a W1C write and an event in one cycle, an ``ERRORS`` write and a
   counted error in one cycle, a ``TIP_START`` write against the update of the
   loop, and a BIST start that meets a ``PROFILE_DATA`` read.
+- Below the least burst period plus 127 samples, a tracking step of the slot
+  loop that moves the tip window earlier can open the next window before the
+  detector has finished the burst before, so the next loop error can be wrong
+  and reports can come late or be lost (design review, row 50). A host that
+  runs the period at least 127 samples above its least value avoids it. The
+  fix is written but not in the layout.

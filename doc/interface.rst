@@ -487,7 +487,7 @@ a burst uses it. The outcome of each such case is given below.
    * - write to ``ROWS``, ``PRODUCT_SHIFT``, ``NOISE_PARAM``, ``NOISE_INIT``, ``SCORE_MIN``, ``BURST_PERIOD``, ``WINDOW``, ``LOOP_GAIN`` or an ``NCO_STEP`` register while a burst or its detector passes run
      - these registers are not sampled at the tip window. ``ROWS`` is taken when the tip window ends, ``SCORE_MIN`` at the winner select and ``LOOP_GAIN`` during the loop decision. The others are used sample by sample or word by word, so the burst is processed partly with the old value and partly with the new one, and a ``WINDOW`` write can change the length of an open window. The host writes them while RUN is low, or between bursts once the detector has finished the last one
    * - tip window that ends while the detector still works on the burst before
-     - the detector serves one burst at a time. With ``BURST_PERIOD`` at or above its least value this does not happen: a tracking step moves the tip window earlier by at most the period's excess over its least value (up to 127 samples), so two tip windows never open less than the least period apart
+     - the detector serves one burst at a time. With ``BURST_PERIOD`` at or above its least value plus 127, or with no tracking step earlier, this does not happen. Otherwise the tip pass waits for the previous noise update, reports can come late and later bursts can be lost without a report (design review, row 50)
 
 Profile snapshot
 ----------------

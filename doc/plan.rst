@@ -267,14 +267,11 @@ At winner select the loop does one of three things:
 
 - Tracking, when the winner equals w. The integrator becomes
   ``clamp(integ + err x KI, -2^23, 2^23 - 1)``, the correction is
-  ``c = clamp((err x KP + integ) >>> 8, -127, A)`` with the new integrator,
-  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. A step earlier is held
-  to the period's excess over its least value,
-  ``A = clamp(P - Pmin, 0, 127)`` with
-  ``Pmin = 128 x (TIP_FRAMES + RING_FRAMES) + RING_OFFSET + 256``, so that two
-  tip windows never open less than the least period apart and the detector's
-  schedule below holds at every legal period. The loop's shared adder forms
-  the excess in two steps after the clamp to 127, and a third step applies A.
+  ``c = clamp((err x KP + integ) >>> 8, -127, 127)`` with the new integrator,
+  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. A step earlier can open
+  the next tip window up to 127 samples less than P after this one, which at
+  a period below the least period plus 127 breaks the detector's schedule
+  (design review, row 50).
 - Hop, when the winner differs from w or is the first winner. The integrator
   holds and ``TIP_START`` is unchanged.
 - Acquisition, when there is no winner. ``TIP_START`` becomes

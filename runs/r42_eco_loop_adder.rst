@@ -1,0 +1,61 @@
+R42: the slot loop limit on the shared adder, and the report push on a tree leaf
+===============================================================================
+
+R42 started from R41's base database (release 1.1's layout, built at 0ce4955)
+and tried two more forms of the slot loop's advance limit (design review,
+row 50) in the functional ECO, then built the ECO again without the limit and
+with the ECO script's new clock hookup for row 52. No ``make signoff`` was run.
+
+Slot loop limit on the shared adder
+-----------------------------------
+
+R41's forms built their own subtractions from the register file's settings,
+whose clock arrives about 2.1 ns after the slot loop's. R42 forms the excess
+``P - RING_OFFSET - 128 x (TIP_FRAMES + RING_FRAMES + 2)`` on the loop's
+shared adder instead, in three more loop steps after the clamp to 127: the
+period is loaded, the offset and the frame term are taken off, and a limit
+step holds a positive correction to the excess, or to 0 when the excess is
+negative. ``TIP_START`` is then written 29 cycles after the select at the
+largest gains (KI = KP = 255), against 26 before, within the interface's 30.
+Sign-off's bench (17 of 17), coverage and mutant checks (28 of 30 and 18 of
+20, the same four survivors) pass on the RTL with the patch, and a copy with
+bit 12 of the excess held at 0 fails the ``windows`` part at 4,146 samples
+above the least period (``TIP_START`` 0x1200 against 0x11B3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cells added by the ECO
+     - Worst setup, slow, before the repair round
+     - After repair
+   * - settings into the adder's second operand (the frame term through a six-bit add)
+     - 781
+     - -3.512 ns (``loop_acc[17]``, from ``cfg_ring_frames[2]``)
+     - the round stopped on RSZ-0074 (guides of ``cfg_ring_frames[2]`` reach 1 of its 8 pins) after 10 moves at -2.662 ns; a separate session with the same repair without new buffers reached -1.447 ns
+   * - settings first loaded into the free gain register (the staged patch)
+     - 812
+     - -4.225 ns (``loop_acc``, from ``cfg_burst_period[0]``)
+     - -2.177 ns, a round 4 without new buffers (42 cells sized up, 41 pin swaps; the new nets estimated)
+
+The adder's second operand changes in both forms, so the ECO's netlist
+comparison finds none of the release's adder cells and builds the adder again
+from small cells placed at their neighbours' mean. The release's own wrap
+steps add and take off ``BURST_PERIOD`` through that adder, and in the
+second form they give the worst path: ``cfg_burst_period[0]`` (a drive-1
+register with seven loads, 1.25 ns from clock to output) through 24 cells to
+``loop_acc``. Repair by sizing closed about half of the miss. The patches
+stay in ``eco/staged/`` in the second form, and the fault stays open: it needs
+a layout run in which synthesis and placement build the adder.
+
+Report push on a leaf of its tree
+---------------------------------
+
+R41's ECO moved the report push from its gated clock to the ungated clk_mem,
+and the ECO script joined its clock pin to the net that carries that clock's
+name, which in the routed database is the root of the tree, next to the pad.
+``flow/eco_diff.py`` now treats a register that changes clock source like a
+new register: ``flow/eco_apply.tcl`` joins it to the leaf net of the nearest
+other release register on the same source (here ``hold_active``, on the
+detector's leaf of clk_mem). The ECO with R41's patches was built again with
+this change; its result follows.

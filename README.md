@@ -43,10 +43,13 @@ release 1.1 are frozen:
   then formed partly on the wrong electrode, and reports come late or are
   lost. The fix, which limits a step earlier to the period's excess over its
   least value, and its bench part are in `eco/staged/`. They pass the bench,
-  coverage and mutant checks, but the fix's subtractions, fed from the
-  register file's late clock, missed setup by 2.7 to 3.5 ns in the ECO (R41),
-  so `make eco-src` does not apply them and this fault is **open**. It needs a
-  new layout run rather than an ECO.
+  coverage and mutant checks, but every form of the fix missed setup at the
+  slow corner in the ECO: by 2.7 to 3.5 ns with its own subtractions fed from
+  the register file's late clock (R41), and by 1.4 to 2.2 ns after repair with
+  the excess formed on the loop's shared adder (R42), since the ECO then
+  builds that adder, which also carries the period in the loop's wrap steps,
+  again from small unsized cells. `make eco-src` does not apply them and this
+  fault is **open**. It needs a new layout run rather than an ECO.
 - A BIST start in the middle of a detector pass fired the detector slice's own
   queue check in simulation. The check now skips a pass that BIST cuts, with
   a bench part in the run `bist` that fails on the release 1.2.1 RTL.
@@ -226,7 +229,7 @@ not committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as locked at release 1.1 |
-| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches, and the ECO's design file |
+| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches, and the ECO's design file; `eco/staged/` holds patches that the ECO does not apply |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | generated bench vectors; `tests/xcheck/` the reset-check bench; `tests/scan/` the scan shift bench and its fault test |
