@@ -702,5 +702,8 @@ outside its ECO, it fails at the slow corner in func mode on three endpoints,
 down to -1.033 ns: a report push cut by DP_RESET reaches ``irq_n``, a
 register-file clock gate and the host gate through 2.2 ns of hold delay cells
 on ``report_push``. The report path patch removes those paths, and no bench
-part stands for it, since the fault is one of timing. The bench runs pass on
+part stands for it, since the fault is one of timing. On R42's ECO, with the
+push on a leaf of clk_mem's tree, the check passes: +0.177 ns setup at the slow
+corner in func mode (101 endpoints) and +1.390 ns hold (84 endpoints), and
+shift mode has no such path. The bench runs pass on
 the patched RTL, so the FIFO's flush behaves at the ports as its clear did.

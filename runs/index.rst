@@ -477,6 +477,17 @@ Runs
      - 0.672
      - 127 cells added by the ECO
      - faults after release 1.2.1 (``r41_eco_faults.rst``)
+   * - R42
+     - adef93f (base, R41's), f4fb353 (ECO)
+     - two forms of the slot loop limit on the shared adder (both missed setup, -1.4 and -2.2 ns after repair), then the ECO with R41's patches and the report push on a leaf of its tree; ECO timing and ``make reset-arcs`` (passes), no sign-off run
+     - +0.007 (func, slow, the ECO's timing)
+     - 0
+     - +0.030 (func and shift, fast)
+     - 0
+     - not run
+     - 0.672
+     - 126 cells added by the ECO
+     - slot loop limit on the adder, report push clock (``r42_eco_loop_adder.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
 R24, R28 to R31, R33 to R36, R38 and R39 (extracted parasitics, one corner a session), the hold ECO's own timing

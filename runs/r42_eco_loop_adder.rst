@@ -58,4 +58,29 @@ name, which in the routed database is the root of the tree, next to the pad.
 new register: ``flow/eco_apply.tcl`` joins it to the leaf net of the nearest
 other release register on the same source (here ``hold_active``, on the
 detector's leaf of clk_mem). The ECO with R41's patches was built again with
-this change; its result follows.
+this change (``make eco-flow`` at 8 threads, 126 cells added, 58 swept, one
+register stitched, 14 minutes for the netlist edits and their routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow / typ / fast
+     - Hold, slow / typ / fast
+   * - func
+     - +0.007 / +3.064 / +3.401 ns
+     - +0.049 / +0.035 / +0.030 ns
+   * - shift
+     - +2.910 / +3.808 / +3.789 ns
+     - +0.049 / +0.035 / +0.030 ns
+
+These are the ECO's own timing sessions on its extraction (one mode and
+corner a session). ``make reset-arcs`` passes on the final database: in func
+mode +0.177 ns setup at slow (101 endpoints; +3.535 typ, +5.285 fast) and
+hold of +3.831, +2.279 and +1.390 ns (84 endpoints); in shift mode every
+clear and preset pin is constant. R41's ECO failed it at -2.422 ns.
+
+Not run: ``make signoff`` and the other project checks on this ECO, the
+frozen and goal checks, and ``make signoff-release``. The routing check of
+the base configuration, run alone on the base database, lists the same 40
+port nets on TopMetal2 as before (``signoff/pending``).

@@ -62,25 +62,27 @@ release 1.1 are frozen:
   report push and the report FIFO out of the datapath reset and clears them by
   DP_RESET on the edge on which that reset asserts.
 
-R41 (`runs/r41_eco_faults.rst`) built that ECO on a fresh base. It closed
-setup and hold in both modes at every corner on its own extraction (+0.039 ns
-setup and +0.032 ns hold at worst), but `make reset-arcs` fails on it at
--2.422 ns (slow, func): the ECO clocked the report push from the pad side of
-the tree, and the cleared detector step reaches its data input late, though
-DP_RESET then holds that input at 0, which the timing check cannot see. The
-ECO's frozen check (with its exception list brought to this ECO) and goals
-pass on it (162 cells added, 58 removed, 0 resized or moved, 454 nets routed
-again), but it has not been through `make signoff`, and no release carries it. A
-`make signoff` of main therefore builds this ECO, not release 1.2.1; the tag
-`v1.2.1` builds the release.
+R41 (`runs/r41_eco_faults.rst`) built that ECO on a fresh base, and `make
+reset-arcs` failed on it at -2.422 ns (slow, func): the ECO script had
+clocked the moved report push from the root of clk_mem's tree, next to the
+pad. The script now joins a register that changes clock source to the leaf
+net of its nearest neighbour on the new source. R42
+(`runs/r42_eco_loop_adder.rst`) built the ECO again with R41's patches and
+this change (126 cells added): it closes setup and hold in both modes at every
+corner on its own extraction (+0.007 ns setup at slow in func, +0.030 ns hold
+at fast), and `make reset-arcs` passes on it (+0.177 ns setup at slow in
+func, +1.390 ns hold; no such path in shift). This ECO has not been through
+`make signoff`, and no release carries it. A `make signoff` of main therefore
+builds this ECO, not release 1.2.1; the tag `v1.2.1` builds the release.
 
 What stays open:
 
 - the routing top-layer item of both configurations, under `tool:` rows;
 - the slot loop at the least burst period (review row 50), whose fix is in
   `eco/staged/` and not in the layout;
-- the soft-reset paths through the clear arcs (`make reset-arcs`, review row
-  52), listed in `signoff/pending` with R41's figure;
+- the report path patch and the slice check patch (review rows 51 and 52)
+  are in the ECO, which passes its own timing and `make reset-arcs` (R42) but
+  has had no `make signoff`;
 - four bench mutants survive sign-off's check on the patched RTL (28 of 30
   and 18 of 20): a constant bit in the slot loop's negation (equivalent), the
   root gate's enable stuck at 1 (power only; the project's clock-stop check
@@ -118,7 +120,7 @@ Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
 | Scan shift through the four chains, final netlist | passes | passes, 1,221, 1,222, 1,222 and 1,222 flops | R39 |
 | BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its release 1.2 length | R39 |
 | Equivalence of the final netlist with the resynthesised one | every register and output | passes | R39 |
-| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | -1.033 ns on the release 1.1 database, which release 1.2.1 keeps outside its ECO (slow, func; 3 endpoints); -2.422 ns on R41's ECO (2 endpoints) | R41 |
+| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | +0.177 ns on R42's ECO (slow, func; hold +1.390 ns); -1.033 ns on the release 1.1 database, which release 1.2.1 keeps outside its ECO (slow, func; 3 endpoints) | R42 |
 | Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R39 |
 | Detailed route | no violation | 0 violations, no antenna violation | R39 |
 | LVS | clean | clean | R39 |
