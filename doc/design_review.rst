@@ -353,4 +353,4 @@ in the text.
      - Sign-off times no path through a clear or preset arc, so the assertion of DP_RESET or AFE_RESET, launched by a clk_core register, is untimed on its way through the cleared registers to registers that keep their values, such as ``TIP_START`` and the receiver's read pointers.
      - medium
      - The project's reset-arc check times these paths with the arcs enabled, on the final database in both modes at every corner. The crossing waiver of both sign-off configurations now gives this reason.
-     - ``make reset-arcs`` in ``make signoff``; the report path patch of the ECO, which passes it (R42)
+     - ``make reset-arcs`` in ``make signoff``; the report path patch of the ECO, which passes it (R42); sign-off's ``equiv`` finds the report FIFO's registers of that ECO unlike its synthesised netlist (R42), which is open

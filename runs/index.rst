@@ -479,7 +479,7 @@ Runs
      - faults after release 1.2.1 (``r41_eco_faults.rst``)
    * - R42
      - adef93f (base, R41's), f4fb353 (ECO)
-     - two forms of the slot loop limit on the shared adder (both missed setup, -1.4 and -2.2 ns after repair), then the ECO with R41's patches and the report push on a leaf of its tree; ECO timing and ``make reset-arcs`` (passes), no sign-off run
+     - two forms of the slot loop limit on the shared adder (both missed setup, -1.4 and -2.2 ns after repair), then the ECO with R41's patches and the report push on a leaf of its tree; ECO timing, project checks and ``make reset-arcs`` pass; ``make signoff``: base OPEN (routing), ECO FAIL (equiv, frozen, clocks)
      - +0.007 (func, slow, the ECO's timing)
      - 0
      - +0.030 (func and shift, fast)

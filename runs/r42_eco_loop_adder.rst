@@ -80,7 +80,35 @@ mode +0.177 ns setup at slow (101 endpoints; +3.535 typ, +5.285 fast) and
 hold of +3.831, +2.279 and +1.390 ns (84 endpoints); in shift mode every
 clear and preset pin is constant. R41's ECO failed it at -2.422 ns.
 
-Not run: ``make signoff`` and the other project checks on this ECO, the
-frozen and goal checks, and ``make signoff-release``. The routing check of
-the base configuration, run alone on the base database, lists the same 40
-port nets on TopMetal2 as before (``signoff/pending``).
+``make signoff`` at 78697ac
+---------------------------
+
+Every project check passed on this ECO (scan-shift, scan-faults,
+power-ratios, clock-tree, utilization, route-layers, gated-share, xcheck,
+clock-stop, control-gate-proof, shift-exceptions, reset-arcs). The base
+configuration gave the release's verdict::
+
+    SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The ECO configuration failed three checks, besides the routing ``tool:`` row:
+
+- ``equiv``: 12 of 4,894 registers' next states differ from the ECO's
+  synthesised netlist: ``count[0..3]`` and ``occupied[0..7]`` of the report
+  FIFO, which the report path patch empties by a synchronous flush on
+  DP_RESET. The cause was not found in this run. The FIFO's registers sit
+  behind a clock gate whose enable gains the flush in that patch, and the
+  ECO's matching of that gate and of the registers' data pins is where to
+  look first.
+- ``frozen``: the exception list still named the clock buffer that R41's ECO
+  had added for the report push (``eco_u_core.u_clk_rst._23_``), which R42 no
+  longer adds. The name is removed from the list, and ``frozen`` then passes
+  7 of 7, run alone on the same database.
+- ``clocks``: the clock slew at the typical corner reaches 221.88 ps against
+  150 ps on 7 pins, the worst at the BIST enable register, which the ECO adds
+  as a new register on the leaf net of ``result[1]``. R39's ECO added the
+  same register and passed this check; the cause was not found in this run.
+
+Not run: ``make signoff-release``, and the ``--record`` run that would bring
+``runs/signoff.csv`` to this ECO. The routing check of the base
+configuration, run alone on the base database, lists the same 40 port nets on
+TopMetal2 as before (``signoff/pending``).

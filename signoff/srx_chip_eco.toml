@@ -151,13 +151,12 @@ start = "build/orfs/results/ihp-sg13g2/srx_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The clock tree gains the BIST enable register, the transfer flag with the
 # inverter that clocks it on the falling edge of spi_cs_n and that pin's pad,
-# which now drives a clock, and the report push, which moves to the ungated
-# core clock through a buffer of its own in place of a clock buffer of the
-# start. The other names are the cells that the sweep removes: the gates of
+# which now drives a clock, and the report push, which moves to a leaf net of
+# the ungated memory clock's tree. The other names are the cells that the sweep removes: the gates of
 # the replaced cones and the buffers and hold cells that drove only them
 # (listed in the ECO's report 5_2_route_eco_cells.txt).
 except = ["u_core.u_mbist.bist_en$_DFFE_PN0P_", "u_core.u_spi.transfer_armed$_DFF_NN0_", "eco_u_core.u_spi._346_",
-          "u_pad_spi_cs_n", "eco_clock_buffer359459", "eco_u_core.u_clk_rst._23_",
+          "u_pad_spi_cs_n", "eco_clock_buffer359459",
           "u_core.u_detector.report_push$_DFF_PN0_", "fanout5353", "fanout6421", "fanout7085", "fanout7086",
           "fanout7087", "fanout7088", "fanout7089", "fanout7090", "fanout7091", "hold8571", "hold8572",
           "load_slew7104", "u_core.u_mbist._422_", "u_core.u_mbist._423_", "u_core.u_mbist._424_",
