@@ -93,12 +93,27 @@ configuration gave the release's verdict::
 The ECO configuration failed three checks, besides the routing ``tool:`` row:
 
 - ``equiv``: 12 of 4,894 registers' next states differ from the ECO's
-  synthesised netlist: ``count[0..3]`` and ``occupied[0..7]`` of the report
-  FIFO, which the report path patch empties by a synchronous flush on
-  DP_RESET. The cause was not found in this run. The FIFO's registers sit
-  behind a clock gate whose enable gains the flush in that patch, and the
-  ECO's matching of that gate and of the registers' data pins is where to
-  look first.
+  synthesised netlist, and ``rtl`` finds the same 12 unlike the RTL:
+  ``count[0..3]`` and ``occupied[0..7]`` of the report FIFO, which the report
+  path patch empties by a synchronous flush on DP_RESET. Their data pins and
+  their own clock gate match the ECO netlist. The FIFO runs on the host clock,
+  and the patch adds the flush to the host gate's enable
+  (``report_busy = push | pop | flush``). The ECO's netlist comparison
+  (``flow/eco_diff.py``) judged that enable unchanged: it keeps a pin whose
+  net simulates to the same values in both netlists, and the host gate's
+  enable is 1 in 4,092 of its 4,096 simulated bits in both, with the four
+  zeros alike. The layout therefore kept the release's ``push | pop``, and on
+  a flush without a push, a pop or other host traffic the host clock stays
+  stopped and the FIFO keeps its count and occupancy. Two tries after the
+  sign-off run were stopped at the netlist comparison: a rule that rewires
+  every clock gate enable whose structure differs rewired 59 gates (595 cells
+  added) and stopped the repair round on RSZ-0074 at -1.167 ns; a rule that
+  keeps no pin whose value is constant rewired the detector's control gate
+  (whose enable the report path patch does shrink, so the layout also keeps
+  the release's wider control gate enable, which costs power only), but the
+  host gate's nearly constant enable still passed. Keeping a pin needs a
+  proof that its two cones are equal, not equal simulated values; that is not
+  written.
 - ``frozen``: the exception list still named the clock buffer that R41's ECO
   had added for the report push (``eco_u_core.u_clk_rst._23_``), which R42 no
   longer adds. The name is removed from the list, and ``frozen`` then passes
@@ -108,7 +123,9 @@ The ECO configuration failed three checks, besides the routing ``tool:`` row:
   as a new register on the leaf net of ``result[1]``. R39's ECO added the
   same register and passed this check; the cause was not found in this run.
 
-Not run: ``make signoff-release``, and the ``--record`` run that would bring
+The run was stopped after ``rtl`` (fails, as above) and ``mutants`` (28 of
+30 and 18 of 20) had ended and while ``drc`` still ran. Not run:
+``make signoff-release``, and the ``--record`` run that would bring
 ``runs/signoff.csv`` to this ECO. The routing check of the base
 configuration, run alone on the base database, lists the same 40 port nets on
 TopMetal2 as before (``signoff/pending``).

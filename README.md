@@ -72,8 +72,10 @@ this change (126 cells added): it closes setup and hold in both modes at every
 corner on its own extraction (+0.007 ns setup at slow in func, +0.030 ns hold
 at fast), and `make reset-arcs` passes on it (+0.177 ns setup at slow in
 func, +1.390 ns hold; no such path in shift). Every project check passes on
-it, but `make signoff` fails on it in three checks: `equiv` (the report FIFO's
-12 count and occupancy registers differ from the ECO's synthesised netlist),
+it, but `make signoff` fails on it in three checks: `equiv` and `rtl` (the
+report FIFO's 12 count and occupancy registers differ from the ECO's
+synthesised netlist and the RTL, since the ECO script kept the release's host
+gate enable, which lacks the FIFO's flush, on equal simulated values),
 `frozen` (a stale exception name, since removed) and `clocks` (221.88 ps of
 clock slew at the typical corner, against 150, at the BIST enable register).
 No release carries this ECO. A `make signoff` of main therefore builds it,
@@ -86,7 +88,7 @@ What stays open:
   `eco/staged/` and not in the layout;
 - the report path patch and the slice check patch (review rows 51 and 52)
   are in the ECO, which passes its own timing and `make reset-arcs` (R42) but
-  fails sign-off's `equiv` on the report FIFO's registers and `clocks` on one
+  fails sign-off's `equiv` and `rtl` on the report FIFO's registers and `clocks` on one
   leaf net's slew;
 - four bench mutants survive sign-off's check on the patched RTL (28 of 30
   and 18 of 20): a constant bit in the slot loop's negation (equivalent), the
