@@ -90,7 +90,7 @@ configuration gave the release's verdict::
 
     SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-The ECO configuration failed three checks, besides the routing ``tool:`` row:
+The ECO configuration failed four checks, besides the routing ``tool:`` row:
 
 - ``equiv``: 12 of 4,894 registers' next states differ from the ECO's
   synthesised netlist, and ``rtl`` finds the same 12 unlike the RTL:

@@ -72,7 +72,7 @@ this change (126 cells added): it closes setup and hold in both modes at every
 corner on its own extraction (+0.007 ns setup at slow in func, +0.030 ns hold
 at fast), and `make reset-arcs` passes on it (+0.177 ns setup at slow in
 func, +1.390 ns hold; no such path in shift). Every project check passes on
-it, but `make signoff` fails on it in three checks: `equiv` and `rtl` (the
+it, but `make signoff` fails on it in four checks: `equiv` and `rtl` (the
 report FIFO's 12 count and occupancy registers differ from the ECO's
 synthesised netlist and the RTL, since the ECO script kept the release's host
 gate enable, which lacks the FIFO's flush, on equal simulated values),
