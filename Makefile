@@ -5,19 +5,13 @@ NUM_CORES     = 8
 FLOW_VARIANT  ?= base
 WORK_HOME     ?= build/orfs
 
-# The ECO variant builds from the patched copy of the sources that
-# functional_eco.mk makes, and starts from the base's final database.
-ifeq ($(FLOW_VARIANT),eco)
-RTL_DIR = build/eco/src/rtl
-SDC_DIR = build/eco/src/constraints
-export SRX_DESIGN = eco/design.json
-else
-RTL_DIR = rtl
-SDC_DIR = constraints
-endif
+# The flow builds from the patched copy of the sources that sources.mk makes.
+ECO_SRC = build/eco/src
+RTL_DIR = $(ECO_SRC)/rtl
+SDC_DIR = $(ECO_SRC)/constraints
 export SRX_SDC_DIR = $(SDC_DIR)
 SDC_FILE      ?= $(SDC_DIR)/srx_chip.flow.sdc
-VERILOG_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+VERILOG_FILES ?= $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
 
 # Yosys's ABC can hang when TMPDIR is a long path.
 export TMPDIR = /tmp
@@ -34,9 +28,6 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/srx_chip/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/srx_chip/$(FLOW_VARIANT)
 STAMPS  = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 PLACED  = $(RESULTS)/3_place.odb
-ifeq ($(FLOW_VARIANT),eco)
-PLACED  = $(RESULTS)/6_final.odb
-endif
 
 .PHONY: all synth floorplan place place_detail cts grt route final cell-area check-floorplan check-place timing-place \
         congestion-place signoff-early ci-flow clean FORCE
@@ -68,7 +59,7 @@ cts_inputs       = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_siz
 cts_values       = $(SRX_CLOCK_SIZING)
 grt_inputs       = flow/route.mk flow/global_route.tcl
 
-$(STAMPS)/%.sha: FORCE
+$(STAMPS)/%.sha: FORCE | $(ECO_SRC)/patched
 	@mkdir -p $(@D)
 	@sha256sum $($*_inputs) > $@.new
 	@echo "$($*_values)" >> $@.new
@@ -78,7 +69,6 @@ $(STAMPS)/%.sha: FORCE
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-ifneq ($(FLOW_VARIANT),eco)
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-2_1_floorplan
 
@@ -105,8 +95,6 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-endif
 
 include flow/eco.mk
 
@@ -200,41 +188,32 @@ handoff-reports:
 	  --power $(CHECKS_OUT)/power --corners "$(HANDOFF_CORNERS)" --out $(HANDOFF)
 
 # SIGN-OFF
-# From a clean checkout: the release 1.1 flow to its finished GDS, the
-# functional ECO on its final database to the ECO's finished GDS and hand-off
-# views, the sign-off run of each, the project's own checks on the ECO'd chip,
-# and then the hand-off reports, which take the power of each operating mode
-# from the power-ratio check. Each sign-off run works on its own copy of the
-# project, so the two runs and the project's checks go side by side, and the
-# hand-off reports wait for them. A failing check does not stop the ones
-# after it, and the target fails if any failed.
+# From a clean checkout: the flow to the finished GDS and the hand-off views,
+# the sign-off run and the project's own checks side by side, and then the
+# hand-off reports, which take the power of each operating mode from the
+# power-ratio check. A failing check does not stop the ones after it, and the
+# target fails if any failed.
 SIGNOFF_OUT     = build/signoff/srx_chip
-ECO_CONFIG      = signoff/srx_chip_eco.toml
-ECO_SIGNOFF_OUT = build/signoff/srx_chip_eco
 PROJECT_CHECKS  = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop \
                   control-gate-proof shift-exceptions reset-arcs
 CHECK_CORES    ?= 3
 SIGNOFF_CORES  ?= 6
 
 .PHONY: signoff
-signoff: eco-flow
+signoff: handoff-views image-route image-tile
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory FLOW_VARIANT=eco $$check NUM_CORES=$(CHECK_CORES) > build/signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check NUM_CORES=$(CHECK_CORES) > build/signoff/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else \
 	    echo "FAIL  $$check, see build/signoff/$$check.log"; status=1; \
 	  fi; \
 	done; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
+	wait $$run || status=1; \
 	grep -v '^        ' $(SIGNOFF_OUT).log; \
-	grep -v '^        ' $(ECO_SIGNOFF_OUT).log; \
-	if $(MAKE) --no-print-directory FLOW_VARIANT=eco SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	     handoff-reports > build/signoff/handoff-reports.log 2>&1; then \
+	if $(MAKE) --no-print-directory handoff-reports > build/signoff/handoff-reports.log 2>&1; then \
 	  echo "PASS  handoff-reports"; \
 	else \
 	  echo "FAIL  handoff-reports, see build/signoff/handoff-reports.log"; status=1; \
@@ -242,12 +221,12 @@ signoff: eco-flow
 	exit $$status
 
 # RELEASE
-# The ECO's sign-off run with the release bars, into a folder of its own, on
-# the same built files as 'make signoff'.
+# The sign-off run with the release bars, into a folder of its own, on the
+# same built files as 'make signoff'.
 .PHONY: signoff-release
 signoff-release:
 	mkdir -p build/signoff
-	signoff run $(ECO_CONFIG) --release -j $(NUM_CORES) --out build/signoff/release \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_CORES) --out build/signoff/release \
 	  > build/signoff/release.log 2>&1; status=$$?; \
 	grep -v '^        ' build/signoff/release.log; exit $$status
 
@@ -260,4 +239,4 @@ clean:
 include verify.mk
 include checks.mk
 include scan.mk
-include functional_eco.mk
+include sources.mk

@@ -1,29 +1,29 @@
 {
   "top": "srx_chip",
   "files": [
-    "rtl/icg.sv",
-    "rtl/clk_mux.sv",
-    "rtl/sync2.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sram_acc.sv",
-    "rtl/sram_noise.sv",
-    "rtl/sram_profile.sv",
-    "rtl/clk_rst.sv",
-    "rtl/afe_rx.sv",
-    "rtl/sample_bcast.sv",
-    "rtl/slot_loop.sv",
-    "rtl/nco.sv",
-    "rtl/corr_lane.sv",
-    "rtl/det_slice.sv",
-    "rtl/divider.sv",
-    "rtl/peak_tracker.sv",
-    "rtl/detector.sv",
-    "rtl/spi_target.sv",
-    "rtl/regfile.sv",
-    "rtl/report_fifo.sv",
-    "rtl/mbist.sv",
-    "rtl/srx_core.sv",
-    "rtl/srx_chip.sv"
+    "build/eco/src/rtl/icg.sv",
+    "build/eco/src/rtl/clk_mux.sv",
+    "build/eco/src/rtl/sync2.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/sram_acc.sv",
+    "build/eco/src/rtl/sram_noise.sv",
+    "build/eco/src/rtl/sram_profile.sv",
+    "build/eco/src/rtl/clk_rst.sv",
+    "build/eco/src/rtl/afe_rx.sv",
+    "build/eco/src/rtl/sample_bcast.sv",
+    "build/eco/src/rtl/slot_loop.sv",
+    "build/eco/src/rtl/nco.sv",
+    "build/eco/src/rtl/corr_lane.sv",
+    "build/eco/src/rtl/det_slice.sv",
+    "build/eco/src/rtl/divider.sv",
+    "build/eco/src/rtl/peak_tracker.sv",
+    "build/eco/src/rtl/detector.sv",
+    "build/eco/src/rtl/spi_target.sv",
+    "build/eco/src/rtl/regfile.sv",
+    "build/eco/src/rtl/report_fifo.sv",
+    "build/eco/src/rtl/mbist.sv",
+    "build/eco/src/rtl/srx_core.sv",
+    "build/eco/src/rtl/srx_chip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "srx_tb",
     "files": [
-      "tb/srx_tb.sv"
+      "build/eco/src/tb/srx_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/srx_chip.func.sdc"
+      "build/eco/src/constraints/srx_chip.func.sdc"
     ]
   },
   "goal": {

@@ -1,7 +1,7 @@
 # VERIFICATION
 SIGNOFF_CONFIG = signoff/srx_chip.toml
 
-.PHONY: ci model vectors function eco-function
+.PHONY: ci model vectors function
 
 model:
 	python3 -m pytest -q model
@@ -16,11 +16,7 @@ vectors:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The ECO's patches must apply, and the patched bench must pass on the patched RTL.
-eco-function: eco-src
-	signoff run signoff/srx_chip_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
-
-ci: model vectors function eco-function xcheck clock-stop gated-share ci-flow
+ci: model vectors function xcheck clock-stop gated-share ci-flow
 
 # PICTURES
 # runs/placed.png is written by this target.

@@ -27,10 +27,10 @@ registers. Several rows show text that the plan lacked, not a fault of the
 design, and the plan was completed there. We give for each the fix and the
 test or run that covers it. Run numbers (R06, R13) refer to the run records.
 
-Rows 50 to 52 were found after release 1.2.1, in simulation of its RTL and in
-its constraints. Rows 51 and 52 are fixed by patches of the ECO. The fix of
-row 50 is a patch that is written and simulated but not in the layout, because
-its logic missed setup in the ECO (R41, R42).
+Rows 50 to 54 were found after release 1.2.1, in simulation of its RTL and in
+its constraints. Their fixes are patches of the sources, built in a new
+layout run (R43), since the fix of row 50 missed setup in an ECO on the
+released database (R41, R42).
 
 .. list-table::
    :header-rows: 1
@@ -342,15 +342,25 @@ in the text.
    * - 50
      - At the least burst period a tracking step of up to 127 samples opens the next tip window before the detector has finished the burst before. With WINDOW 0x12 at 640 samples the next error is formed partly on the old peak electrode (-126 for -127), and with WINDOW 0x11 at 512 samples reports come up to 726 cycles late and later bursts are lost without a report.
      - high
-     - Open. The patch in ``eco/staged/`` limits a correction that moves the window earlier to the period's excess over its least value, so that two tip windows never open less than the least period apart. It passes the bench with its own bench part, but it missed setup at the slow corner in the ECO: by 2.7 to 3.5 ns with its own subtractions fed from the register file's late clock (R41), and by 1.4 to 2.2 ns after repair with the excess formed on the loop's shared adder, which the ECO builds again from unsized cells (R42). It is not applied, and needs a new layout run.
-     - bench ``windows`` with the staged patches (window-spacing part at the least period, 50 above it and 4,146 above it)
+     - Fixed by patch 70 in a new layout run (R43). A correction that moves the window earlier is held to the period's excess over its least value, so that two tip windows never open less than the least period apart in steady running. Row 54 covers the windows after a timer restart.
+     - bench ``windows`` (window-spacing part at the least period, 50 above it and 4,146 above it); timing of R43
    * - 51
      - A BIST start during a detector pass stops the noise reads at once while lane reads already issued still load the slices, so a slice's own check of its magnitude queue fires in simulation although the outcome is the one the interface document gives.
      - low
-     - Fixed by a patch of the ECO. The check is left off from a BIST start until the next pass clears the queue, and it still guards every pass that completes.
+     - Fixed by patch 71. The check is left off from a BIST start until the next pass clears the queue, and it still guards every pass that completes.
      - bench ``bist`` (starts in the tip pass, around the winner select and in the noise update)
    * - 52
      - Sign-off times no path through a clear or preset arc, so the assertion of DP_RESET or AFE_RESET, launched by a clk_core register, is untimed on its way through the cleared registers to registers that keep their values, such as ``TIP_START`` and the receiver's read pointers.
      - medium
      - The project's reset-arc check times these paths with the arcs enabled, on the final database in both modes at every corner. The crossing waiver of both sign-off configurations now gives this reason.
-     - ``make reset-arcs`` in ``make signoff``; the report path patch of the ECO, which passes it (R42); sign-off's ``equiv`` finds the report FIFO's registers of that ECO unlike its synthesised netlist (R42), which is open
+     - ``make reset-arcs`` in ``make signoff``, with patch 72, which takes the report push and the report FIFO out of the datapath reset (R43)
+   * - 53
+     - The detector reads a burst's invalid flag at its ring centroid, about 454 cycles after the last ring sample, while the slot loop loads the flag again when the next tip window opens. After a receiver reset late in a ring window the restarted timer opened the next window 48 cycles after that burst's last ring sample, and the burst's report came out with INVALID 0 and updated the noise map.
+     - medium
+     - Fixed by patch 73. The slot loop keeps the flag from the last ring sample, and the report and the noise update read that copy.
+     - bench ``windows`` (receiver reset in a ring window)
+   * - 54
+     - After a receiver reset or a RUN restart the timer can meet ``TIP_START`` a few samples after the last ring sample of the burst before, far above the least period. The next window then opened before that burst's winner select and peak, and its loop error was formed partly on the old peak electrode (-127 where 7 was due).
+     - medium
+     - Fixed by patch 73. A tip window opens only once 256 samples have passed after the last ring sample of the burst before, the gap at the least period, and a timer match before that is skipped. The plan's sections on the burst timer and on report latency say so, and the slot loop's own check asserts that no winner or peak strobe comes while a tip window is open.
+     - bench ``windows`` (RUN restart and receiver reset in a tip window)

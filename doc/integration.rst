@@ -277,6 +277,12 @@ The domains leave reset as follows.
 and AFE_RESET. With ``test_mode`` high the synchronizers are bypassed and
 ``rst_n`` resets all flops directly.
 
+After AFE_RESET, or after RUN is cleared and set again, the burst timer
+restarts at 0, but a tip window opens only 256 samples or more after the last
+ring sample of a burst that was in progress. A host that sets ``TIP_START``
+small and restarts right after a burst therefore sees the first window one
+period later than the timer alone would place it.
+
 In reset ``afe_conv_clk``, ``afe_run``, ``afe_gain``, ``spi_miso``,
 ``bist_done`` and ``bist_fail`` are held low and ``irq_n`` high.
 
@@ -504,9 +510,3 @@ Open items
   are a W1C write and an event in one cycle, an ``ERRORS`` write and a
   counted error in one cycle, a ``TIP_START`` write against the update of the
   loop, and a BIST start that meets a ``PROFILE_DATA`` read.
-- Below the least burst period plus 127 samples, a tracking step of the slot
-  loop that moves the tip window earlier can open the next window before the
-  detector has finished the burst before, so the next loop error can be wrong
-  and reports can come late or be lost (design review, row 50). A host that
-  runs the period at least 127 samples above its least value avoids it. The
-  fix is written but not in the layout.

@@ -298,7 +298,7 @@ addresses read as zero and ignore writes.
      - ``TIP_START``
      - RW
      - 0x0000_0000
-     - [15:0] burst timer value at which the tip window opens (below P)
+     - [15:0] burst timer value at which the tip window opens (below P), no sooner than 256 samples after the last ring sample of the burst before
    * - 0x0F
      - ``WINDOW``
      - RW
@@ -448,6 +448,8 @@ a burst uses it. The outcome of each such case is given below.
      - the new report is dropped, ``ERRORS.DROP`` counts, IRQ DROP is set
    * - report push between a ``REPORT_HI`` and a ``REPORT_LO`` read
      - a push never replaces the oldest report, so the two reads give one report if REPORT_READY was set before the ``REPORT_HI`` read. With the FIFO empty ``REPORT_HI`` reads zero, and a push before the ``REPORT_LO`` read makes that read return and remove the new report's low half
+   * - timer match with ``TIP_START`` less than 256 samples after the last ring sample of the burst before (after a timer restart or a ``TIP_START`` write)
+     - no tip window opens at that match. The timer runs on, and the next window opens at the next match
    * - host write to ``TIP_START`` and a slot loop update
      - a host write that lands after a winner select and before the loop writes ``TIP_START``, which it does within 30 core cycles, wins. The loop's correction or acquisition step for that burst is lost
    * - host write to ``ERRORS`` and a counted error in one cycle
@@ -477,17 +479,17 @@ a burst uses it. The outcome of each such case is given below.
    * - IRQ_STATUS write of 1 and an event on the same bit
      - the bit stays set
    * - ``CTRL.AFE_RESET`` during traffic
-     - both FIFO pointers clear, the burst in progress is flagged invalid, and reception restarts at the next ``afe_frame`` after the release
+     - both FIFO pointers clear, the burst in progress is flagged invalid, and reception restarts at the next ``afe_frame`` after the release. The burst's report carries INVALID and its noise update is skipped whenever the next tip window opens. The restarted burst timer opens no tip window sooner than 256 samples after that burst's last ring sample
    * - ``CTRL.AFE_RUN`` cleared during traffic
      - as ``CTRL.AFE_RESET``, with reception restarting at the next ``afe_frame`` after AFE_RUN is set again
    * - ``CTRL.RUN`` cleared inside a burst
-     - the burst runs to the end of its ring window and is processed as usual. The burst timer is held at zero and no tip window opens until RUN is set again
+     - the burst runs to the end of its ring window and is processed as usual. The burst timer is held at zero and no tip window opens until RUN is set again. The first sample after RUN is set again is counted as 0, and a tip window opens at the first match of the timer with ``TIP_START`` that comes at least 256 samples after the burst's last ring sample, so a match sooner than that is skipped
    * - write to ``CTRL`` or ``HYP_ENABLE`` in the cycle in which a tip window opens
      - the new LOCKED, LOCK_HYP or ``HYP_ENABLE`` counts from the next burst
    * - write to ``ROWS``, ``PRODUCT_SHIFT``, ``NOISE_PARAM``, ``NOISE_INIT``, ``SCORE_MIN``, ``BURST_PERIOD``, ``WINDOW``, ``LOOP_GAIN`` or an ``NCO_STEP`` register while a burst or its detector passes run
      - these registers are not sampled at the tip window. ``ROWS`` is taken when the tip window ends, ``SCORE_MIN`` at the winner select and ``LOOP_GAIN`` during the loop decision. The others are used sample by sample or word by word, so the burst is processed partly with the old value and partly with the new one, and a ``WINDOW`` write can change the length of an open window. The host writes them while RUN is low, or between bursts once the detector has finished the last one
    * - tip window that ends while the detector still works on the burst before
-     - the detector serves one burst at a time. With ``BURST_PERIOD`` at or above its least value plus 127, or with no tracking step earlier, this does not happen. Otherwise the tip pass waits for the previous noise update, reports can come late and later bursts can be lost without a report (design review, row 50)
+     - does not happen. A tip window opens only 256 samples or more after the last ring sample of the burst before, which is the gap at the least ``BURST_PERIOD``, and a tracking step earlier is held to the period's excess over its least value. The detector has then finished the burst before when the next tip window ends, so it serves one burst at a time and every report comes within 640 cycles of its last ring sample
 
 Profile snapshot
 ----------------

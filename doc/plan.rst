@@ -89,6 +89,16 @@ open, that sample opens the tip window. The tip window lasts TIP_FRAMES x 128
 samples, then RING_OFFSET samples pass, then the ring window lasts
 RING_FRAMES x 128 samples. A window may open at any electrode.
 
+A tip window opens only once 256 samples have passed after the last ring
+sample of the burst before. This is the gap at the least period, which the
+detector's schedule needs (see "Report latency"), and it means that the
+winner w and peak p of the burst before are known when the next window opens.
+At or above the least period the timer never meets ``TIP_START`` sooner in
+steady running, since the loop's step earlier is held to the period's excess
+(see "Slot loop"). After the timer restarts, or after a host write to
+``TIP_START``, it can: the match is then ignored, the timer runs on, and the
+next window opens at the next match, normally one period later.
+
 Opening the tip window starts a burst. The burst number increments (nine bits,
 the first burst after reset is number 0) and the bank bit toggles (the first
 burst uses bank 0). A burst lasts from its tip-opening sample to its last ring
@@ -124,7 +134,13 @@ timer, which counts the first sample after the reset as 0. The window keeps
 its position, so the lost words are not counted, and the next ``afe_frame``
 restarts electrode 0 and, inside the first pass, the count of 128. Unlike an
 early marker it does not count in ``ERRORS.FRAME``, and later tip windows are
-placed from the restarted timer.
+placed from the restarted timer, no sooner than 256 samples after the last
+ring sample of the burst that was cut. The same holds for the first window
+after RUN rises again while a burst was still in progress.
+
+The invalid flag of a burst is final at its last ring sample and is kept from
+there for its report and its noise update, because these can come after the
+next tip window has opened.
 
 Accumulator addressing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -268,10 +284,12 @@ At winner select the loop does one of three things:
 - Tracking, when the winner equals w. The integrator becomes
   ``clamp(integ + err x KI, -2^23, 2^23 - 1)``, the correction is
   ``c = clamp((err x KP + integ) >>> 8, -127, 127)`` with the new integrator,
-  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. A step earlier can open
-  the next tip window up to 127 samples less than P after this one, which at
-  a period below the least period plus 127 breaks the detector's schedule
-  (design review, row 50).
+  and ``TIP_START`` becomes ``(TIP_START - c) mod P``. A step earlier (c > 0)
+  is further held to ``clamp(P - Pmin, 0, 127)``, the excess of the period
+  over its least value ``Pmin = 128 x (TIP_FRAMES + RING_FRAMES) +
+  RING_OFFSET + 256``, so that two tip windows never open less than the least
+  period apart. The limit applies to the correction only, and the integrator
+  keeps its value.
 - Hop, when the winner differs from w or is the first winner. The integrator
   holds and ``TIP_START`` is unchanged.
 - Acquisition, when there is no winner. ``TIP_START`` becomes
@@ -958,66 +976,50 @@ the last ring sample leaves the FIFO.
 The report is written at cycle 454, which leaves 186 cycles of the latency
 requirement in "Detector schedule and latency".
 
-The next tip pass starts no earlier than 951 cycles after the ring window ends
-(the 691-cycle gap, a 256-cycle window and four cycles). That leaves 230
-cycles after the noise update. A burst period shorter than that gap delays
-the next tip pass behind the update, and the specification requires the
-6 us gap for that reason.
+The next tip window opens at least 256 samples (512 cycles) after the last
+ring sample (see "Burst timer and windows"), so the next tip pass starts no
+earlier than 772 cycles after it (a one-frame tip window and four cycles),
+51 cycles after the noise update. The detector therefore serves one burst at
+a time. At the 6 us gap of the specification (691 cycles) the next tip pass
+starts 951 cycles after the last ring sample.
 
-Functional ECO of release 1.2
------------------------------
+Sources and patches
+-------------------
 
-Release 1.2 changes the logic of release 1.1 by an ECO on its routed and
-filled database, not by a new layout. The RTL, bench and constraints of
-release 1.1 stay as they are, so that the base flow still builds that
-database, and every change is a patch in ``eco/`` that ``make eco-src``
-applies to a copy in the build folder. The ECO's database is the flow
-variant ``eco``, next to the base's.
+The RTL, bench and constraints of release 1.1 stay in ``rtl/``, ``tb/`` and
+``constraints/`` as they are. Every later change is a patch in ``eco/``, and
+``make eco-src`` applies them in name order to a copy in the build folder,
+from which the flow, the bench, the project's checks and sign-off all work.
 
-The steps are:
+.. list-table::
+   :header-rows: 1
 
-- The patched RTL is synthesised with the base's script.
-- ``flow/eco_diff.py`` compares the two synthesised netlists. Registers,
-  latches, clock gates, memories and pads are anchors, matched by name. The
-  register-group gates that synthesis adds are known by the registers that
-  they clock, because a changed module renumbers them. Every other gate is
-  known by the function of its inputs down to the anchors. An anchor pin
-  whose cone differs in structure counts as changed only where its function
-  differs on 4,096 random input vectors, a quarter of them biased towards 0
-  and a quarter towards 1. This keeps out the modules that synthesis
-  restructured without a change of their RTL (the four NCOs, whose input to
-  ABC differs only in generated names). Sign-off's equivalence check of the
-  final netlist against the resynthesised one proves the result.
-- ``flow/eco_apply.tcl`` brings each changed cone into the database, built
-  from the new netlist where the database has no gate of the same function,
-  and sweeps the gates that no longer drive anything. The memory pins, the
-  clock-gate enables and the shift-logic resets are among the changed pins.
-- A new register takes the leaf clock net of the nearest release register
-  on the same clock gate and becomes a scan flop in the shortest chain that
-  holds such a register. New clock gates take ``scan_en`` on their test
-  enable, as the base joins them. The transfer flag has a clock of its own
-  and stays out of the chains (section "Test").
-- The fill cells are removed, the new cells start at the mean place of
-  their neighbours (a cell that drives clock pins next to those pins), slew,
-  capacitance and fanout are repaired on placement estimates, and the
-  legalizer places the new and resized cells with every other cell locked.
-  The repair leaves alone the nets that a clock reaches, such as the shift
-  resets that ``spi_cs_n`` gates, so a new net there with more than eight
-  loads gets a ``sg13g2_buf_8`` trunk at the loads' centre with a
-  ``sg13g2_buf_4`` for every eight loads, and a ``sg13g2_buf_4`` repeater
-  every 500 um on the way from the new gate to the trunk (from R39: in R38
-  the shift-reset gate stood 1.7 mm from its trunk, at 4.0 ns and 315 fF).
-  The nets whose pins changed are routed again incrementally, with antenna
-  repair, and the fill cells are put back.
-- One repair round on sign-off's extraction repairs setup and hold (round 4
-  of ``flow/eco_hold.tcl``), and each mode and corner is timed on the
-  extraction after it. The reports, the GDS, the seal ring and the fill then
-  follow as for the base.
+   * - Patch
+     - Change
+   * - 10, 50
+     - a transfer that starts in reset, or that a reset cuts, is ignored
+       until ``spi_cs_n`` rises, by a flag that its falling edge sets, with
+       the bench part
+   * - 20, 60
+     - no memory access in the cycle before or after BIST_EN changes, with
+       the bench part
+   * - 30
+     - constraints for the transfer flag
+   * - 70, 80
+     - a tracking step earlier held to the period's excess over its least
+       value, with its bench part
+   * - 71, 81
+     - the detector slice's queue check skips a pass that BIST cuts, with its
+       bench part
+   * - 72
+     - the report push and the report FIFO cleared by DP_RESET on the edge on
+       which it asserts, on the ungated memory clock
+   * - 73, 82
+     - a tip window opens no sooner than 256 samples after the last ring
+       sample of the burst before, and the invalid flag is kept from the last
+       ring sample, with the bench part
 
-Sign-off's configuration ``signoff/srx_chip_eco.toml`` includes the same
-limits as the chip's, names the resynthesised netlist as ``files.synth``, and
-holds a ``[frozen]`` table against the base's final database. It keeps the
-ports, pin shapes and order, the outline, the place of every start cell and
-the clock tree, and lists by name each cell that the ECO removes and each
-new register or clock cell, with the reason. Its goals bound the cells added,
-removed, resized and moved and the nets routed again.
+Releases 1.2 and 1.2.1 applied patches 10 to 60 by a functional ECO on
+release 1.1's routed database. From release 1.2.2 on the chip is a new run of
+the patched sources, and the ECO's scripts are no longer part of the build
+(README, section "Status").

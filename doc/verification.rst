@@ -41,7 +41,7 @@ Each run is chosen with ``+test=NAME`` and reads its vectors from
    * - ``acquire``
      - a pen whose bursts start outside the windows, acquisition steps and then tracking
    * - ``windows``
-     - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part. In its second burst each early sample of the loop electrode is followed by an invalid word, and the sample after it by three. Then a receiver FIFO overflow (op 0x08) in the second ring frame of one burst, which must carry INVALID, and a restart of the timer with RUN. Then a directed part drives the integrator into its clamp (below), and, with the staged patches, a window-spacing part at and above the least period (section "Faults after release 1.2.1")
+     - a two-frame ring window that opens 200 samples (RING_OFFSET) after a six-frame tip window, products that saturate at PRODUCT_SHIFT 1, and locked tracking at the largest loop gains (LOOP_GAIN 0xFFFF) with a pen that comes 250 samples late for three bursts, so that the correction passes its clamp in both directions. TIP_START and LOOP_STATE are read after every burst of the tracking part. In its second burst each early sample of the loop electrode is followed by an invalid word, and the sample after it by three. Then a receiver FIFO overflow (op 0x08) in the second ring frame of one burst, which must carry INVALID, and a restart of the timer with RUN. Then a directed part drives the integrator into its clamp (below), and a window-spacing part at and above the least period (section "Faults after release 1.2.1")
    * - ``afe_stopped``
      - an AFE that keeps ``afe_clk`` running while ``CTRL.AFE_RUN`` is 0. Two bursts are received, then AFE_RUN is cleared with RUN left set, and 3,545 words follow with the pen's bursts, an early marker, a marker at count 1 and a marker with ``afe_valid`` low. STATUS, IRQ_STATUS, ERRORS, BURST_COUNT, TIP_START and LOOP_STATE are then read and must be unchanged. After AFE_RUN is set again, 45 words and a marker with ``afe_valid`` low come before the first marker, which must restart electrode 0 and the burst timer. The receiver was in step with the AFE before the stop, so a receiver that only held its count would take those words and count an early marker. Four bursts follow, with reports equal to the model's
 
@@ -598,18 +598,15 @@ for the reason given above, so it stays a survivor there.
 Faults after release 1.2.1
 --------------------------
 
-Three faults were found after release 1.2.1 (design review, rows 50 to 52).
-The ECO carries three more patches for them, applied after release 1.2's:
-the slice check's exemption of a pass that BIST cuts, the report push and
-report FIFO taken out of the datapath reset (plan, section "Resets"), and the
-bench part for the first. The slot loop's advance limit and its bench part
-are the two patches in ``eco/staged/``, which ``make eco-src`` does not
-apply, because the limit missed setup in the ECO (R41, R42). They were run by
-copying them into ``eco/``; the staged limit is R42's form, which forms the
-excess on the loop's shared adder, and the bench, coverage and mutant checks
-were run on it.
+Five faults were found after release 1.2.1 (design review, rows 50 to 54).
+Their patches follow release 1.2's in ``eco/`` (plan, section "Sources and
+patches"): the slot loop's advance limit, the slice check's exemption of a
+pass that BIST cuts, the report push and report FIFO taken out of the
+datapath reset (plan, section "Resets"), and the rest after the last ring
+sample with the invalid flag kept from it, each with a bench part where it
+changes behaviour.
 
-With the staged patches, ``windows`` ends with a window-spacing part on an unbroken stream, with the
+``windows`` goes on with a window-spacing part on an unbroken stream, with the
 expected values worked out in the bench from the plan's loop rule:
 
 - BURST_PERIOD 640, the least period for WINDOW 0x12, LOOP_GAIN 0xFF00,

@@ -11,6 +11,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+# TRANSFER FLAG
+# The SPI transfer flag is clocked by spi_cs_n, which the tester holds through
+# shift, so it would break any chain. It goes back to its plain flop. Test mode
+# forces it set.
+proc clock_pad { net } {
+  while { $net ne "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_IOPad* $master] } {
+      return [$driver getName]
+    }
+    if { ![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set unscanned 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match sg13g2_sdf* $master] || [clock_pad [[$inst findITerm CLK] getNet]] ne "u_pad_spi_cs_n" } {
+    continue
+  }
+  set plain [[ord::get_db] findMaster [regsub {^sg13g2_s} $master sg13g2_]]
+  if { $plain eq "NULL" } {
+    utl::error FLW 945 "Flop [$inst getName] ($master) has no plain twin."
+  }
+
+  # The twins differ in pins, so the flop is made again under its own name.
+  set name [$inst getName]
+  set nets {}
+  foreach mterm [$plain getMTerms] {
+    set pin [$mterm getName]
+    set iterm [$inst findITerm $pin]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      dict set nets $pin [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $plain $name]
+  dict for {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  incr unscanned
+}
+if { $unscanned != 1 } {
+  utl::error FLW 946 "Found $unscanned flops clocked by spi_cs_n, where the transfer flag is the only one."
+}
+
 # SCAN ENABLE AND SCAN DATA
 # Every scan enable joins the net behind the scan_en pad. Until the chains are
 # stitched after global placement, each scan input is fed from its own Q, which

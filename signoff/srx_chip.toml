@@ -26,11 +26,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/srx_chip.func.sdc"]
+sdc = ["build/eco/src/constraints/srx_chip.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/srx_chip.shift.sdc"]
+sdc = ["build/eco/src/constraints/srx_chip.shift.sdc"]
 
 # SCAN INPUTS
 # In functional mode the scan inputs are timed against clk_core, with a quarter
@@ -49,14 +49,20 @@ name = ["u_pad_afe_gain_2/pad", "u_pad_afe_gain_1/pad", "u_pad_afe_gain_0/pad", 
 reason = "output pads drive the board's 10 pF; their Liberty slew and capacitance limits are below it, and their tables cover it"
 
 # MEMORIES
+# The bench's models of release 1.2 behave as the kit's and corrupt an access
+# on the edge before, of or after a change of BIST_EN, which the memories'
+# datasheet forbids.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["build/eco/src/tb/sram_models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
@@ -64,6 +70,12 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 reason = "the SPI shift logic runs only on spi_sclk, which stops between transfers, so rst_n holds it in reset with spi_cs_n high and spi_cs_n falling releases it, timed as recovery on spi_cs_n; bench resets makes an access right after rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.transfer_armed", "spi_cs_n"]
+to = ["u_core.u_spi.*"]
+reason = "spi_cs_n and the transfer flag that its falling edge sets release the SPI shift resets at least half an SCLK period before the first rising edge, bounded by one core period from clk_cs; the flag is cleared only by rst_n, asynchronously; bench resets starts transfers in reset and one core period after it"
 
 [[crossing]]
 scheme = "reset"
@@ -123,8 +135,7 @@ reason = "Yosys recodes the divider's step count as a state machine, and merges 
 workload = "test=workload"
 
 # DECKS
-# Above 10,000 cells the release bars leave out the kit's extra DRC rules. The
-# base is only the ECO's start, so it leaves them out as the release does, and
-# the ECO's configuration runs them on the chip that is handed off.
+# The release bars leave out the kit's extra DRC rules above 10,000 cells. This
+# is the chip that is handed off, so its sign-off runs them.
 [decks]
-extra_rules = false
+extra_rules = true
