@@ -629,6 +629,48 @@ expected values worked out in the bench from the plan's loop rule:
   which the first three cases left alive, and a copy of the RTL with that
   change fails it (``TIP_START`` reads 0x1200 against 0x11B3).
 
+``windows`` ends with four restart cases, each on a freshly reset chip with
+BURST_PERIOD 1024, where the burst timer meets ``TIP_START`` within the
+report latency of a burst's last ring sample. Each checks where the next
+window opens (``BURST_COUNT`` read eight samples before and after the match
+that must be skipped and the one a period later), the reports whole and
+their count, and the latency of the cut burst's report:
+
+- AFE_RESET after 100 samples of burst 0's ring window (WINDOW 0x12,
+  ``TIP_START`` 51), so that the restarted timer meets ``TIP_START`` 24
+  samples after the last ring sample. Burst 0's report must carry INVALID.
+  The pen's column then moves to electrode 100, where an update of pair 0 by
+  burst 0 would let hypothesis 2 win burst 1, so burst 1's report, won by
+  hypothesis 0, checks the noise map. ``LOOP_STATE`` and ``TIP_START`` are
+  read after burst 1.
+- RUN cleared in burst 2's tip window and set again four samples after its
+  last ring sample (``TIP_START`` 30, LOOP_GAIN 0x1040, HYP_ENABLE 1). The pen
+  moves from row 10 to row 20 between bursts 1 and 2, so burst 3's error must
+  be formed on row 20, and ``LOOP_STATE`` and ``TIP_START`` are read after
+  it. The stream is held around the RUN write only, so that the write lands
+  on a known sample.
+- AFE_RESET after the first of three tip frames of burst 1 (WINDOW 0x13,
+  ``TIP_START`` 394, LOOP_GAIN 0x2B25), so that the match comes 11 samples
+  after burst 1's last ring sample, before its winner select. Burst 1's
+  report with INVALID, and ``LOOP_STATE`` and ``TIP_START`` after burst 2, are
+  checked.
+- Matches on the last sample of the 256-sample rest, which must open no
+  window, and on the first sample after it, which must open one, each after
+  a RUN restart.
+
+On the release 1.2.1 RTL every one of these checks fails (19 failures in a
+copy of the bench with the window-spacing part left out and the failure limit
+raised, since that part fails first there), and on the RTL with patch 70 but
+without patch 73 the first case fails. The second case's ``TIP_START`` of 30
+was chosen so that the release's early window takes row 20 after burst 2's
+peak, which depends on the release's detector timing; with ``TIP_START`` 0 the
+release gave the right error by chance. The expected errors assume magnitudes
+proportional to the pen level with every NCO step at 0, as ``acquire`` does.
+Only the first case checks the noise map, since the third case's cut burst
+falls in pair 1, which has no enabled hypothesis. DP_RESET, a nonzero
+RING_OFFSET and a ``TIP_START`` write during the rest are not exercised by
+these cases.
+
 ``bist`` ends with BIST starts across the detector passes at BURST_PERIOD
 1412, WINDOW 0x11, LOOP_GAIN 0 and all hypotheses enabled. Starts are timed
 from the fall of ``irq_n`` for the cut burst's report, or from where it would

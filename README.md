@@ -147,57 +147,52 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, checks that the committed vectors are what the
-generator writes, runs `signoff run signoff/srx_chip.toml --only
-lock,design,bench,coverage,mutants`, applies the ECO's patches (`make
-eco-src`) and runs the same checks on `signoff/srx_chip_eco.toml` (`make
-eco-function`), then the four-state reset check (`make xcheck`), the check
-that the datapath clock stops while the receiver is idle (`make clock-stop`),
-the clock-gated flop share (`make gated-share`), and the flow through detailed
-placement with the floorplan and scan-chain check, the layout and constraint
-checks on the placed database (`make check-place`), the placed timing report
-(`make timing-place`) and `signoff run --early` (`make ci-flow`).
+generator writes, applies the patches in `eco/` to a copy of the sources
+(`make eco-src`, into `build/eco/src`, which everything after it reads),
+runs `signoff run signoff/srx_chip.toml --only
+lock,design,bench,coverage,mutants`, then the four-state reset check (`make
+xcheck`), the check that the datapath clock stops while the receiver is idle
+(`make clock-stop`), the clock-gated flop share (`make gated-share`), and the
+flow through detailed placement with the floorplan and scan-chain check, the
+layout and constraint checks on the placed database (`make check-place`), the
+placed timing report (`make timing-place`) and `signoff run --early` (`make
+ci-flow`).
 
     make signoff
 
-rebuilds release 1.1 from a clean checkout to the GDS with seal ring and fill
+rebuilds the chip from a clean checkout to the GDS with seal ring and fill
 (`make final`, with the hold ECO on the routed database, then `make finish`),
-then the functional ECO of release 1.2 on that final database (`make
-eco-flow`, the flow variant `eco`, described in the plan, section
-"Functional ECO of release 1.2"), writes the ECO'd chip's hand-off views to
-`build/handoff/` and its pictures to `runs/`, and runs `signoff run` on both
-configurations, `signoff/srx_chip.toml` for release 1.1 and
-`signoff/srx_chip_eco.toml` for the ECO'd chip. Since sign-off works on its
-own copy of the project, the project's own checks run beside it on the ECO'd
-chip, on three threads (`CHECK_CORES`): the scan shift simulation through
-every chain (`make scan-shift`, with `make scan-faults` planting chain faults
-that it must catch), the power ratios (`make power-ratios`), clock arrival
-and skew (`make clock-tree`), utilization (`make utilization`, the base's
-placed figure with the ECO's added cell area), the routing layers (`make
-route-layers`), the clock-gated share, the four-state reset check, the
-datapath clock stop (`make clock-stop`), the proof of the detector control
-gate against the last commit without it (`make control-gate-proof`, on the
-detector of release 1.1), the proof of the shift-mode hold exceptions (`make
-shift-exceptions`) and the soft-reset paths through the clear arcs (`make
-reset-arcs`). Once the sign-off runs have ended, `make handoff-reports`
-adds the ECO's reports to the hand-off. The ECO's configuration runs the
-kit's extra DRC rules, which take most of the sign-off time (99 minutes in
-R40); the base's leaves them out, as the release bars do above 10,000 cells.
-`NUM_CORES` is fixed at 8 in the Makefile, not taken from the environment,
-because results repeat only at one thread count.
+writes the hand-off views to `build/handoff/` and the pictures to `runs/`,
+and runs `signoff run signoff/srx_chip.toml`. Since sign-off works on its own
+copy of the project, the project's own checks run beside it, on three
+threads (`CHECK_CORES`): the scan shift simulation through every chain
+(`make scan-shift`, with `make scan-faults` planting chain faults that it
+must catch), the power ratios (`make power-ratios`), clock arrival and skew
+(`make clock-tree`), placed utilization (`make utilization`), the routing
+layers (`make route-layers`), the clock-gated share, the four-state reset
+check, the datapath clock stop (`make clock-stop`), the proof of the detector
+control gate against the last commit without it (`make control-gate-proof`,
+on the detector of release 1.1), the proof of the shift-mode hold exceptions
+(`make shift-exceptions`) and the soft-reset paths through the clear arcs
+(`make reset-arcs`). Once sign-off has ended, `make handoff-reports` adds
+its reports to the hand-off. The configuration runs the kit's extra DRC
+rules, which take most of the sign-off time. `NUM_CORES` is fixed at 8 in
+the Makefile, not taken from the environment, because results repeat only
+at one thread count.
 
     make signoff-release
 
-runs `signoff run signoff/srx_chip_eco.toml --release` on the same built
-files into `build/signoff/release`; it may start once `make signoff` has
-begun its sign-off runs. It fails while any row of `signoff/pending` stands, and it runs
+runs `signoff run signoff/srx_chip.toml --release` on the same built files
+into `build/signoff/release`; it may start once `make signoff` has begun its
+sign-off run. It fails while any row of `signoff/pending` stands, and it runs
 DRC without the kit's extra rules, as the release bars do above 10,000
 cells.
 
     make handoff
 
-writes the hand-off into `build/handoff/` from the ECO'd chip's final
-database and from its last sign-off run, which `make signoff` leaves in
-`build/signoff/srx_chip_eco`. The database gives the GDS with seal ring and fill, the final
+writes the hand-off into `build/handoff/` from the final database and from
+the last sign-off run, which `make signoff` leaves in
+`build/signoff/srx_chip`. The database gives the GDS with seal ring and fill, the final
 netlist, the SDC of each mode, the LEF, a Liberty model of the func mode at
 the slow, typical and fast corners, and the pinout. The sign-off run gives the
 SPEF of each corner and, under `reports/`, the timing reports of each mode and
@@ -238,7 +233,7 @@ not committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as locked at release 1.1 |
-| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches, and the ECO's design file; `eco/staged/` holds patches that the ECO does not apply |
+| `eco/` | the changes since release 1.1 to RTL, bench and constraints as patches (plan, section "Sources and patches"), and the design file of the functional ECO of releases 1.2 and 1.2.1 |
 | `tb/` | top-level self-checking testbench |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | generated bench vectors; `tests/xcheck/` the reset-check bench; `tests/scan/` the scan shift bench and its fault test |
