@@ -82,7 +82,9 @@ The slot loop counts samples, not cycles, in a burst timer that runs from 0 to
 P-1 (``BURST_PERIOD``) while ``CTRL.RUN`` is set. Only words that the receiver
 accepts are counted, and each sample carries the timer value it was counted
 at. The timer stays at 0 while RUN is low. The first sample after RUN rises,
-or after a reset of the receiver or the datapath, is counted as 0.
+or after a reset of the receiver or the datapath, is counted as 0. A tip
+window then opens at the timer's first match with ``TIP_START`` that comes
+256 samples or more after the last ring sample of the burst before.
 
 When a sample arrives with the timer equal to ``TIP_START`` and no window is
 open, that sample opens the tip window. The tip window lasts TIP_FRAMES x 128

@@ -446,6 +446,130 @@ foreach inst [expr { $::env(SRX_ECO_ROUND) == 1 ? [$block getInsts] : {} }] {
 utl::report "Buffers at memory pins: $macro_buffers"
 
 # HEAVY BUFFER NETS
+# SOFT-RESET TREES
+# The flow times no path through a clear arc, so repair_design buffers the
+# trees of the two soft resets with sg13g2_buf_1, at 0.4 to 0.8 ns a stage.
+# In R43 the assertion of DP_RESET then reached the ERRORS counters' clock gate
+# through a cleared register 0.235 ns late at the slow corner. The first round
+# gives each sg13g2_buf_1 and sg13g2_buf_2 of those trees the size
+# sg13g2_buf_4, in place. A tree is followed from the Q of the soft-reset
+# register through buffers, inverters and hold cells, and through at most two
+# other gates, such as the test-mode bypass, up to the registers' pins.
+proc reset_tree_buffers { net depth visited_name found_name } {
+  upvar 1 $visited_name visited $found_name found
+  if { $net eq "NULL" || [dict exists $visited [$net getName]] } {
+    return
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL" || [$inst findITerm GATE_N] ne "NULL" } {
+      continue
+    }
+    set output [$inst findITerm X]
+    if { $output eq "NULL" } {
+      set output [$inst findITerm Y]
+    }
+    if { $output eq "NULL" } {
+      continue
+    }
+    if { [regexp {^sg13g2_buf_\d+$} $master] } {
+      if { [regexp {^sg13g2_buf_[12]$} $master] } {
+        dict set found [$inst getName] $inst
+      }
+      reset_tree_buffers [$output getNet] $depth visited found
+    } elseif { [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master] } {
+      reset_tree_buffers [$output getNet] $depth visited found
+    } elseif { $depth < 2 } {
+      reset_tree_buffers [$output getNet] [expr { $depth + 1 }] visited found
+    }
+  }
+}
+set reset_buffers 0
+if { $::env(SRX_ECO_ROUND) == 1 } {
+  set launches [get_cells -quiet {u_core.u_clk_rst.dp_release* u_core.u_clk_rst.afe_hold*}]
+  if { [llength $launches] != 2 } {
+    utl::error FLW 966 "Found [llength $launches] soft-reset registers, not 2."
+  }
+  set visited [dict create]
+  set found [dict create]
+  foreach launch $launches {
+    set output [[sta::sta_to_db_inst $launch] findITerm Q]
+    reset_tree_buffers [$output getNet] 0 visited found
+  }
+  dict for {name inst} $found {
+    replace_cell [[iterm_pin [$inst findITerm X]] instance] [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    incr reset_buffers
+  }
+}
+utl::report "Soft-reset tree buffers resized to sg13g2_buf_4: $reset_buffers"
+
+# LATE CHAIN TAILS
+# The last flop of a chain drives scan_out, so in shift mode it is a port
+# register too, and sign-off holds its clock within 1.2 ns of the mean. In R43
+# a tail behind the report FIFO's gates came 1.29 ns late, five buffer levels
+# below a gate of 64 flops. The first round gives each sg13g2_buf_2 on the
+# clock path of a tail more than 1.0 ns late, from its clock pin up to the
+# nearest clock gate, the size sg13g2_buf_4, in place.
+set tail_buffers 0
+if { $::env(SRX_ECO_ROUND) == 1 } {
+  for { set index 0 } { $index < 4 } { incr index } {
+    set pad [$block findInst u_pad_scan_out_$index]
+    set net [[$pad findITerm c2p] getNet]
+    set tail ""
+    while { $net ne "NULL" && $tail eq "" } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      if { [$driver findITerm CLK] ne "NULL" } {
+        set tail $driver
+      } elseif { [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if { $tail eq "" } {
+      utl::error FLW 965 "No flop drives scan_out\[$index\] through buffers."
+    }
+    set clock_pin [iterm_pin [$tail findITerm CLK]]
+    set clocks [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    if { ![dict exists $clocks clk_core slow] } {
+      continue
+    }
+    set late [sta::time_sta_ui [expr { [dict get $clocks clk_core slow] - $port_target }]]
+    utl::report [format "Chain %d tail %s: clock %.3f ns after the mean" $index [$tail getName] $late]
+    if { $late <= 1.0 } {
+      continue
+    }
+    set net [[$tail findITerm CLK] getNet]
+    while { $net ne "NULL" } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        break
+      }
+      if { [[$driver getMaster] getName] eq "sg13g2_buf_2" } {
+        replace_cell [[iterm_pin [$driver findITerm X]] instance] [lindex [get_lib_cells */sg13g2_buf_4] 0]
+        incr tail_buffers
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+utl::report "Clock buffers of late chain tails resized to sg13g2_buf_4: $tail_buffers"
+
 # The first round's repair_design places buffers from estimates, and three of
 # its sg13g2_buf_1 later drove 315 to 401 fF of routed wire against 300 fF
 # (R24), one of them the scan enable of the hypothesis clock gates. The last
