@@ -100,14 +100,42 @@ proc buffer_tree { net } {
 
 set scan_enable [buffer_tree [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]]
 set test_mode [buffer_tree [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]]
+# The SPI transfer flag, clocked by spi_cs_n, is the one flop left out of the
+# chains.
+proc clock_pad { net } {
+  while { $net ne "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_IOPad* $master] } {
+      return [$driver getName]
+    }
+    if { ![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set plain {}
+set unscanned {}
 set scan_flops 0
 set bad_flops {}
 set gates 0
 set bad_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match sg13g2_df* $master] } {
+  if { [string match sg13g2_df* $master] && [clock_pad [[$inst findITerm CLK] getNet]] eq "u_pad_spi_cs_n" } {
+    lappend unscanned [plain_name $inst]
+  } elseif { [string match sg13g2_df* $master] } {
     lappend plain [plain_name $inst]
   } elseif { [$inst findITerm SCD] ne "NULL" } {
     incr scan_flops
@@ -124,6 +152,8 @@ foreach inst [$block getInsts] {
 }
 check [expr { $scan_flops > 0 && [llength $plain] == 0 }] \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+check [expr { [llength $unscanned] == 1 }] \
+  "[llength $unscanned] plain flops clocked by spi_cs_n, where the transfer flag is the only one [lrange $unscanned 0 4]"
 check [expr { [llength $bad_flops] == 0 }] \
   "[llength $bad_flops] scan flops off scan_en or with a floating scan input [lrange $bad_flops 0 4]"
 check [expr { [llength $bad_gates] == 0 }] \
