@@ -488,10 +488,21 @@ Runs
      - 0.672
      - 126 cells added by the ECO
      - slot loop limit on the adder, report push clock (``r42_eco_loop_adder.rst``)
+   * - R43
+     - fb72ecb (flow), e79ae89 (hold ECO steps), later commits (sign-off)
+     - new run of the patched sources (patches 70 to 73 with their bench parts) to the filled GDS; ``make signoff`` twice, the second after the hold ECO sized the soft-reset trees and a late chain tail's clock
+     - +0.194 (func, slow, the hold ECO's timing)
+     - 0
+     - +0.026 (func and shift, fast)
+     - 0
+     - 0; LVS clean
+     - 0.679
+     - 34,751 synthesized, 45,014 placed and routed
+     - release 1.2.2 (``r43_new_run_window_rest.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
 R24, R28 to R31, R33 to R36, R38 and R39 (extracted parasitics, one corner a session), the hold ECO's own timing
-check (the same extraction and sessions) for R15, R22, R23 and R25 to R27,
+check (the same extraction and sessions) for R15, R22, R23, R25 to R27 and R43,
 and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
 this folder.

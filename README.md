@@ -18,86 +18,59 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-The released part is release 1.2.1, the run R39 (`runs/r39_electrical_release.rst`,
-tag `v1.2.1`): release 1.1 rebuilt from a clean clone, with one functional ECO
-on its final database (plan, section "Functional ECO of release 1.2"). Its
-`make signoff` gave
+Main is release 1.2.2, the run R43 (`runs/r43_new_run_window_rest.rst`): a
+new layout run of release 1.1's sources with every patch in `eco/` applied
+(plan, section "Sources and patches"). It mends five faults found after
+release 1.2.1 (design review, rows 50 to 54):
 
-    SIGNOFF OPEN srx_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN srx_chip_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+- A tracking step earlier is held to the period's excess over its least
+  value, so that two tip windows never open less than the least period
+  apart (row 50).
+- A tip window opens only once 256 samples have passed after the last ring
+  sample of the burst before, so a timer restart (receiver reset, RUN
+  restart) no longer opens a window while the detector and the slot loop
+  still work on that burst, and each burst's report and noise update take
+  its own invalid flag, kept from its last ring sample (rows 53 and 54).
+- The detector slice's queue check skips a pass that BIST cuts (row 51).
+- The report push and the report FIFO leave the datapath reset and are
+  cleared on the edge on which DP_RESET asserts, and `make reset-arcs` times
+  the soft-reset assertion through the clear arcs on the final database, in
+  both modes at every corner (row 52).
 
-and every project check of that release passed. R40 built it once more to
-the same bytes. The design is **not signed off**: the one open item in each
-configuration is the routing top-layer check, under a `tool:` row, since it
-counts the 40 port pins that the pad ring puts on the bond pads (TopMetal2),
-where no wire runs; every routed signal segment is on Metal1 to Metal5
-(`make route-layers`).
+R43's `make signoff` passed all 12 project checks. At this commit its
+sign-off run had passed every check that had ended, except `clocks` (the port
+skew below) and `routing` (the `tool:` row below), and was still running DRC. The design is **not signed off**. Two
+items stay open in `signoff/pending`:
 
-Three faults were found after release 1.2.1 (design review, rows 50 to 52),
-and main holds their fixes as patches, since the RTL, bench and constraints of
-release 1.1 are frozen:
+- the routing top-layer check, under a `tool:` row, since it counts the 40
+  port pins that the pad ring puts on the bond pads (TopMetal2), where no
+  wire runs; every routed signal segment is on Metal1 to Metal5 (`make
+  route-layers`);
+- the port skew in shift mode at the slow corner, 1.218 ns against 1.2: the
+  last flop of one scan chain is a report FIFO entry, whose clock passes two
+  gates and five buffer levels, 1.218 ns after the mean. The hold ECO's
+  first round sizes that tail's clock buffers up, which took 70 ps off, and a
+  tail on a shallower branch needs a new placement.
 
-- The slot loop's tracking step may move the tip window up to 127 samples
-  earlier, so below the least burst period plus 127 the next window can open
-  before the detector has finished the burst before. The next loop error is
-  then formed partly on the wrong electrode, and reports come late or are
-  lost. The fix, which limits a step earlier to the period's excess over its
-  least value, and its bench part are in `eco/staged/`. They pass the bench,
-  coverage and mutant checks, but every form of the fix missed setup at the
-  slow corner in the ECO: by 2.7 to 3.5 ns with its own subtractions fed from
-  the register file's late clock (R41), and by 1.4 to 2.2 ns after repair with
-  the excess formed on the loop's shared adder (R42), since the ECO then
-  builds that adder, which also carries the period in the loop's wrap steps,
-  again from small unsized cells. `make eco-src` does not apply them and this
-  fault is **open**. It needs a new layout run rather than an ECO.
-- A BIST start in the middle of a detector pass fired the detector slice's own
-  queue check in simulation. The check now skips a pass that BIST cuts, with
-  a bench part in the run `bist` that fails on the release 1.2.1 RTL.
-- A soft-reset assertion is cleared asynchronously from a clk_core register,
-  and no sign-off check timed its paths through the clear arcs. `make
-  reset-arcs` now times them on the final database in both modes at every
-  corner, and runs in `make signoff`. On the release 1.1 database it fails on
-  three endpoints (down to -1.033 ns at slow): the asynchronous clear of the
-  report push reaches `irq_n` and two clock gates late. The ECO now takes the
-  report push and the report FIFO out of the datapath reset and clears them by
-  DP_RESET on the edge on which that reset asserts.
+The functional ECO of releases 1.2 and 1.2.1 (`functional_eco.mk`,
+`flow/eco_diff.py`, `flow/eco_apply.tcl`, `signoff/srx_chip_eco.toml` and
+`eco/design.json`) is no longer part of the build or CI. It runs at commit
+d190e92, which builds R42's ECO, and at the tag `v1.2.1`, which builds the
+release.
 
-R41 (`runs/r41_eco_faults.rst`) built that ECO on a fresh base, and `make
-reset-arcs` failed on it at -2.422 ns (slow, func): the ECO script had
-clocked the moved report push from the root of clk_mem's tree, next to the
-pad. The script now joins a register that changes clock source to the leaf
-net of its nearest neighbour on the new source. R42
-(`runs/r42_eco_loop_adder.rst`) built the ECO again with R41's patches and
-this change (126 cells added): it closes setup and hold in both modes at every
-corner on its own extraction (+0.007 ns setup at slow in func, +0.030 ns hold
-at fast), and `make reset-arcs` passes on it (+0.177 ns setup at slow in
-func, +1.390 ns hold; no such path in shift). Every project check passes on
-it, but `make signoff` fails on it in four checks: `equiv` and `rtl` (the
-report FIFO's 12 count and occupancy registers differ from the ECO's
-synthesised netlist and the RTL, since the ECO script kept the release's host
-gate enable, which lacks the FIFO's flush, on equal simulated values),
-`frozen` (a stale exception name, since removed) and `clocks` (221.88 ps of
-clock slew at the typical corner, against 150, at the BIST enable register).
-No release carries this ECO. A `make signoff` of main therefore builds it,
-not release 1.2.1; the tag `v1.2.1` builds the release.
+Also open:
 
-What stays open:
-
-- the routing top-layer item of both configurations, under `tool:` rows;
-- the slot loop at the least burst period (review row 50), whose fix is in
-  `eco/staged/` and not in the layout;
-- the report path patch and the slice check patch (review rows 51 and 52)
-  are in the ECO, which passes its own timing and `make reset-arcs` (R42) but
-  fails sign-off's `equiv` and `rtl` on the report FIFO's registers and `clocks` on one
-  leaf net's slew;
-- four bench mutants survive sign-off's check on the patched RTL (28 of 30
-  and 18 of 20): a constant bit in the slot loop's negation (equivalent), the
-  root gate's enable stuck at 1 (power only; the project's clock-stop check
-  catches it), the divider's `active` term (power only; the control-gate
-  proof catches it) and `acc_wr_en` without reset;
-- the kit's extra DRC rules on the base, which is only the ECO's start;
+- four bench mutants survive sign-off's check (28 of 30 and 18 of 20): a
+  constant bit in the slot loop's negation (equivalent), the root gate's
+  enable stuck at 1 (power only; the project's clock-stop check catches it),
+  the divider's `active` term (power only; the control-gate proof catches
+  it) and `acc_wr_en` without reset;
+- the control-gate proof compares the detector of release 1.1 only, not the
+  patched one;
 - a chip reset in the middle of a BIST run can still break the BIST_EN rule
   for one access (review row 42);
+- the restart cases of the bench leave out DP_RESET, a nonzero RING_OFFSET
+  and a `TIP_START` write during the 256-sample rest;
 - no build was made on another machine, so whether builds on different
   machines agree is not known.
 
@@ -106,39 +79,39 @@ Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R39 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.048 ns (release 1.1 rebuilt: +0.054 ns) | R39 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +3.06, +3.40; +2.92, +3.81, +3.79 ns (the flow's timing on the extraction) | R39 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.062, +0.050, +0.033 ns | R39 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | clk_core func 0.081 ns; the worst item 0.431 ns (clk_core, shift) | R39 |
-| Clock slew at typical | 150 ps | 109.5 ps | R39 |
-| Capacitance and slew against the cells' limits | none over | none over, in both configurations | R39 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R39 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R39 |
-| Core utilization | 52% | 53.4%: the base's placed cells with the ECO's 929 um2 | R39 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R43 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.194 ns | R43 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.268, +2.899; +2.632, +3.740, +3.743 ns | R43 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.069, +0.044, +0.026 ns | R43 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | not read yet: R43's sign-off run had not ended at this commit; clk_core shift **1.218 ns, over** (a report FIFO chain tail, pending) | R43 |
+| Clock slew at typical | 150 ps | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Capacitance and slew against the cells' limits | none over | none over | R43 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R43 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R43 |
+| Core utilization | 52% | 53.5% placed (627,547 um2 of cells, 780,830 um2 of memories) | R43 |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% | R39 |
-| Cells | about 32,000 planned | 34,433 after synthesis of the patched RTL, 44,547 placed | R39 |
-| ECO: cells added, removed, resized, moved; nets routed again | bounded by the ECO's goals (200, 80, 40, 20, 800) | 89, 22, 0, 0; 301 | R39 |
-| Idle standard-cell power against full load | at most 15% | 9.0% | R39 |
-| Locked standard-cell power against full load | at most 45% | 43.6% (8.634 of 19.806 mW) | R39 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.11% (1.37 mV), the worst rail | R39 |
-| Clock arrival of clk_core registers, slow corner | no bar | 5.12 ns, sign-off's clock latency figure | R39 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,221, 1,222, 1,222 and 1,222 flops | R39 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items, BIST with its release 1.2 length | R39 |
-| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R39 |
-| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | +0.177 ns on R42's ECO (slow, func; hold +1.390 ns); -1.033 ns on the release 1.1 database, which release 1.2.1 keeps outside its ECO (slow, func; 3 endpoints) | R42 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R39 |
-| Detailed route | no violation | 0 violations, no antenna violation | R39 |
-| LVS | clean | clean | R39 |
-| DRC with density, on the finished GDS | clean | clean over the kit's main rules, extra rules and density | R40 (GDS of R39) |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R39 |
-| Line and branch coverage | 90% | 99.8% and 99.6% | R39 |
+| Flops behind clock gates | at least 85% | 97.5% (4,775 of 4,898) | R43 |
+| Cells | about 32,000 planned | 34,751 after synthesis, 45,014 after the hold ECO | R43 |
+| Idle standard-cell power against full load | at most 15% | 10.0% | R43 |
+| Locked standard-cell power against full load | at most 45% | 44.7% (8.860 of 19.834 mW) | R43 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Clock arrival of clk_core registers, slow corner | no bar | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,224, 1,224, 1,225 and 1,224 flops | R43 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items | R43 |
+| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R43 |
+| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | +0.959 ns (slow, func; hold +1.031 ns at fast); shift has no such path | R43 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R43 |
+| Detailed route | no violation | 0 violations, no antenna violation | R43 |
+| LVS | clean | clean | R43 |
+| DRC with density, on the finished GDS | clean | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R43 |
+| Line and branch coverage | 90% | not read yet: R43's sign-off run had not ended at this commit | R43 |
 
-The run table and the records are in `runs/`, with `runs/signoff.csv` written
-from R39's two databases, the layout picture and the lane tile close-up of
-the ECO'd chip, and the per-unit power table of R36 in
-`runs/power_breakdown.rst`, which was not made again.
+The run table and the records are in `runs/`, with the layout picture and
+the lane tile close-up of R43, `runs/signoff.csv` as last written from R39's
+databases (not written again from R43's, since `--record` was not run), and
+the per-unit power table of R36 in `runs/power_breakdown.rst`, which was not
+made again.
 
 ## Building and testing
 
