@@ -978,10 +978,10 @@ the last ring sample leaves the FIFO.
 The report is written at cycle 454, which leaves 186 cycles of the latency
 requirement in "Detector schedule and latency".
 
-The next tip window opens at least 256 samples (512 cycles) after the last
-ring sample (see "Burst timer and windows"), so the next tip pass starts no
-earlier than 772 cycles after it (a one-frame tip window and four cycles),
-51 cycles after the noise update. The detector therefore serves one burst at
+The next tip window opens no sooner than the 257th sample after the last
+ring sample, 514 cycles after it (see "Burst timer and windows"), so the next
+tip pass starts no earlier than 774 cycles after it (a one-frame tip window
+and four cycles), 53 cycles after the noise update. The detector therefore serves one burst at
 a time. At the 6 us gap of the specification (691 cycles) the next tip pass
 starts 951 cycles after the last ring sample.
 
