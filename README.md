@@ -37,9 +37,13 @@ release 1.2.1 (design review, rows 50 to 54):
   the soft-reset assertion through the clear arcs on the final database, in
   both modes at every corner (row 52).
 
-R43's `make signoff` passed all 12 project checks. At this commit its
-sign-off run had passed every check that had ended, except `clocks` (the port
-skew below) and `routing` (the `tool:` row below), and was still running DRC. The design is **not signed off**. Two
+R43's `make signoff` gave
+
+    SIGNOFF FAIL srx_chip (not signed off): 27 passed; failed: clocks, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+and all 12 project checks passed. `clocks` failed on the port skew below,
+whose pending row was added while the run went on, and `record` on two
+figures of `runs/signoff.csv`, which still holds R39's (below). The design is **not signed off**. Three
 items stay open in `signoff/pending`:
 
 - the routing top-layer check, under a `tool:` row, since it counts the 40
@@ -50,7 +54,11 @@ items stay open in `signoff/pending`:
   last flop of one scan chain is a report FIFO entry, whose clock passes two
   gates and five buffer levels, 1.218 ns after the mean. The hold ECO's
   first round sizes that tail's clock buffers up, which took 70 ps off, and a
-  tail on a shallower branch needs a new placement.
+  tail on a shallower branch needs a new placement;
+- the record check: `runs/signoff.csv` was last written from R39's
+  databases, and R43 has two more exceptions (patch 30's, for the SPI
+  transfer flag) and 705 excepted endpoints against 605. `signoff run
+  --record` was not run on R43, nor `make signoff-release`.
 
 The functional ECO of releases 1.2 and 1.2.1 (`functional_eco.mk`,
 `flow/eco_diff.py`, `flow/eco_apply.tcl`, `signoff/srx_chip_eco.toml` and
@@ -83,8 +91,8 @@ Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
 | Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.194 ns | R43 |
 | Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.268, +2.899; +2.632, +3.740, +3.743 ns | R43 |
 | Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.069, +0.044, +0.026 ns | R43 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | not read yet: R43's sign-off run had not ended at this commit; clk_core shift **1.218 ns, over** (a report FIFO chain tail, pending) | R43 |
-| Clock slew at typical | 150 ps | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | every other item within its bar; clk_core shift **1.218 ns, over** (a report FIFO chain tail, pending) | R43 |
+| Clock slew at typical | 150 ps | 109.5 ps | R43 |
 | Capacitance and slew against the cells' limits | none over | none over | R43 |
 | Sample throughput | 1000 per mille | 1000 | bench `workload`, R43 |
 | Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R43 |
@@ -94,8 +102,8 @@ Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
 | Cells | about 32,000 planned | 34,751 after synthesis, 45,014 after the hold ECO | R43 |
 | Idle standard-cell power against full load | at most 15% | 10.0% | R43 |
 | Locked standard-cell power against full load | at most 45% | 44.7% (8.860 of 19.834 mW) | R43 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | not read yet: R43's sign-off run had not ended at this commit | R43 |
-| Clock arrival of clk_core registers, slow corner | no bar | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.12% (1.45 mV), the worst rail | R43 |
+| Clock arrival of clk_core registers, slow corner | no bar | 5.15 ns, sign-off's clock latency figure | R43 |
 | Scan shift through the four chains, final netlist | passes | passes, 1,224, 1,224, 1,225 and 1,224 flops | R43 |
 | BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items | R43 |
 | Equivalence of the final netlist with the resynthesised one | every register and output | passes | R43 |
@@ -103,9 +111,9 @@ Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
 | Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R43 |
 | Detailed route | no violation | 0 violations, no antenna violation | R43 |
 | LVS | clean | clean | R43 |
-| DRC with density, on the finished GDS | clean | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| DRC with density, on the finished GDS | clean | clean (0) over the kit's main rules, extra rules and density | R43 |
 | Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R43 |
-| Line and branch coverage | 90% | not read yet: R43's sign-off run had not ended at this commit | R43 |
+| Line and branch coverage | 90% | 99.9% and 99.7% | R43 |
 
 The run table and the records are in `runs/`, with the layout picture and
 the lane tile close-up of R43, `runs/signoff.csv` as last written from R39's
