@@ -20,7 +20,7 @@ ECO_TYP_LIBS = $(ECO_KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(ECO_SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                $(ECO_SRAM_LIB)/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
 
-eco_inputs = flow/eco.mk flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_timing.tcl $(SDC_DIR)/srx_chip.shift.sdc
+eco_inputs = flow/eco.mk flow/eco_extract.tcl flow/eco_hold.tcl flow/scan_ends.tcl flow/eco_timing.tcl $(SDC_DIR)/srx_chip.shift.sdc
 
 .PHONY: eco eco-timing
 

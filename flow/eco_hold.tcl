@@ -67,6 +67,15 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# SCAN CHAIN ENDS
+# The first round swaps each chain end that the tree left far from its
+# clock's mean arrival for a flop near it (flow/scan_ends.tcl), before the
+# heads are measured below.
+if { $::env(SRX_ECO_ROUND) == 1 } {
+  set ::scan_end_report $::env(REPORTS_DIR)/${stem}_scan_ends.txt
+  source flow/scan_ends.tcl
+}
+
 # PORT REGISTERS
 # The chain heads take scan_in, the only input timed against clk_core in
 # functional mode, so sign-off holds their clock within 0.5 ns of the mean
