@@ -192,8 +192,10 @@ handoff-reports:
 # the sign-off run and the project's own checks side by side, and then the
 # hand-off reports, which take the power of each operating mode from the
 # power-ratio check. A failing check does not stop the ones after it, and the
-# target fails if any failed.
+# target fails if any failed. 'make signoff SIGNOFF_ARGS=--record' also writes
+# the run's figures to runs/signoff.csv, which is then committed.
 SIGNOFF_OUT     = build/signoff/srx_chip
+SIGNOFF_ARGS   ?=
 PROJECT_CHECKS  = scan-shift scan-faults power-ratios clock-tree utilization route-layers gated-share xcheck clock-stop \
                   control-gate-proof shift-exceptions reset-arcs
 CHECK_CORES    ?= 3
@@ -203,7 +205,7 @@ SIGNOFF_CORES  ?= 6
 signoff: handoff-views image-route image-tile
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check NUM_CORES=$(CHECK_CORES) > build/signoff/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \

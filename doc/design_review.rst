@@ -267,8 +267,8 @@ in the text.
    * - 35
      - Routing moves the datapath earlier against the always-on branch, and the chain heads land about 0.6 ns after the mean clk_core arrival. The head correction only adds delay and cannot bring a late head back.
      - medium
-     - No change. On the extraction of R31 the routed always-on branch came 0.7 ns ahead of the datapath, with the heads 0.73 ns early, which is the direction that the correction repairs. A late head is reported by the ECO and judged by the port-skew check of sign-off. The plan (section "Clock balance") now says so.
-     - R31 and R33 (heads 0.73 and 1.28 ns early at the slow corner), and the port-skew check of sign-off at every corner in both modes in R34
+     - No change. On the extraction of R31 the routed always-on branch came 0.7 ns ahead of the datapath, with the heads 0.73 ns early, which is the direction that the correction repairs. Since R44 the first round of the hold ECO swaps a head that ends more than 0.25 ns late, and any chain tail more than half its clock's port-skew bar from the mean, for a flop of the same chain segment near the mean; sign-off's port-skew check judges the result. The plan (section "Clock balance") says so.
+     - R31 and R33 (heads 0.73 and 1.28 ns early at the slow corner), and the port-skew check of sign-off at every corner in both modes in R34, R43 (a chain tail 1.218 ns late in shift, over the bar) and R44
    * - 36
      - The interrupt register drives ``irq_n`` from the always-on clk_core branch but is left out of the head correction. With an output constraint it fails the port-skew check, and without one the flow fails on an unconstrained endpoint.
      - low

@@ -305,7 +305,9 @@ Scan
 ----
 
 All flops are scan flops, stitched after placement into four chains of
-1,221 or 1,222 flops each (R39).
+1,224 or 1,225 flops each (R44). After routing, a chain end whose clock
+arrives far from the mean trades places with a flop of its chain near the
+mean, so the ends named in the build's reports can differ from the stitch's.
 
 .. list-table::
    :header-rows: 1

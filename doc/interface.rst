@@ -650,4 +650,7 @@ forced set in test mode. The SPI shift logic is then reset by ``rst_n`` low or
 The flops of each clock are kept together and split into four chains whose
 lengths differ by at most one flop, stitched by location after placement. A
 lockup latch sits where a chain passes from one clock to another on the same
-edge. The build's chain report gives each chain's length and order.
+edge. The build's chain report gives each chain's length and order. On the
+routed database, a chain end whose clock lies far from its clock's mean
+arrival trades places with a flop of the same chain and clock near the mean;
+the hold ECO's chain-end report lists those swaps and the final ends.

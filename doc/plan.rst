@@ -580,9 +580,19 @@ heads are therefore judged on the extraction of the routed database. The
 first two rounds of the hold ECO measure them as the mean is measured
 (midway between early and late, at the slow corner) and put delay cells in
 front of the clock pin of each head that is more than 0.15 ns early.
-Routing has only moved the heads early so far, so the step adds delay only.
-A head that ends late is reported by the ECO and left to sign-off's
-port-skew check.
+
+In shift mode the chain tails drive ``scan_out`` and are port registers too,
+within 1.2 ns of the mean. The stitch picks the tails by location before the
+tree exists, and a register behind the host gate and the report FIFO's own
+gate arrives up to 1.3 ns after the mean. So, before the heads are measured,
+the first round of the hold ECO measures every chain end on the extraction
+and swaps each one that lies more than half its clock's tightest port-skew
+bar from the mean (a head only when late, since early heads get the delay
+cells above) for the nearest flop of the same clock domain and chain segment
+that lies within 0.1 ns of the mean at every corner. That flop leaves its
+place in the chain, whose neighbours are joined, and becomes the new end; the
+round then routes the changed nets and repairs their hold with the rest
+(``flow/scan_ends.tcl``, report ``5_4_eco_round1_scan_ends.txt``).
 
 Resets
 ------
@@ -918,8 +928,9 @@ from one extraction with the capacitance scaled by 1.12, 1 and 0.88 for the
 slow, typical and fast corners. Each keeps 0.03 ns of hold and 0.02 ns of
 setup margin, places only the new cells and routes the touched nets again.
 
-- The first round brings the chain heads' clock to the mean clk_core arrival
-  (section "Clock balance"). It repairs capacitance and slew on the data
+- The first round swaps chain ends far from their clock's mean arrival and
+  brings the chain heads' clock to the mean clk_core arrival (section "Clock
+  balance"). It repairs capacitance and slew on the data
   nets, and puts a buffer at each memory pin that the extraction shows over
   80% of its capacitance limit or 90% of its slew limit, since the memories'
   limits (64 fF, 0.5952 ns) are tighter than the cells' and repair_design sees
