@@ -498,10 +498,21 @@ Runs
      - 0; LVS clean
      - 0.679
      - 34,751 synthesized, 45,014 placed and routed
-     - release 1.2.2 (``r43_new_run_window_rest.rst``)
+     - release 1.2.2, first layout (``r43_new_run_window_rest.rst``)
+   * - R44
+     - 51538c3 (hold ECO), later commits (sign-off)
+     - R43's routed database through the hold ECO again, whose first round swaps scan chain ends far from the mean clock arrival (four tails); ``make signoff SIGNOFF_ARGS=--record`` and ``make signoff-release``
+     - +0.201 (func, slow)
+     - 0
+     - +0.031 (func and shift, fast)
+     - 0
+     - 0; LVS clean
+     - 0.679
+     - 34,751 synthesized, 45,025 placed and routed
+     - release 1.2.2 (``r44_scan_chain_ends.rst``)
 
 Figures are sign-off's for R04, R06, R07, R08, R10, R12, R13, R16 to R21,
-R24, R28 to R31, R33 to R36, R38 and R39 (extracted parasitics, one corner a session), the hold ECO's own timing
+R24, R28 to R31, R33 to R36, R38, R39 and R44 (extracted parasitics, one corner a session), the hold ECO's own timing
 check (the same extraction and sessions) for R15, R22, R23, R25 to R27 and R43,
 and the flow's own for R05, R09, R11, R14 and R32, and for R29's area and cells.
 Each record is ``rNN_*.rst`` in
@@ -509,7 +520,8 @@ this folder.
 
 ``signoff.csv`` holds the main figures that sign-off's record check compares
 against. It is written by ``signoff run --record`` and was last written from
-R39's two databases, with the design, bench, size, placement, slack, power,
-routing and constraint groups (and frozen for the ECO), before R39's sign-off run. R18 failed that
+R44's database by ``make signoff SIGNOFF_ARGS=--record``; its ``srx_chip_eco``
+rows are still R39's, from the functional ECO's configuration, which is no
+longer built. R18 failed that
 check because the file, then written from R13's database, lacked eight
 figures that the sign-off command now records.

@@ -18,10 +18,11 @@ for board and test engineers in `doc/integration.rst`.
 
 ## Status
 
-Main is release 1.2.2, the run R43 (`runs/r43_new_run_window_rest.rst`): a
-new layout run of release 1.1's sources with every patch in `eco/` applied
-(plan, section "Sources and patches"). It mends five faults found after
-release 1.2.1 (design review, rows 50 to 54):
+Main is release 1.2.2, the run R44 (`runs/r44_scan_chain_ends.rst`): a
+layout run of release 1.1's sources with every patch in `eco/` applied
+(plan, section "Sources and patches"), whose hold ECO puts each scan chain's
+ends near the mean clock arrival. It mends five faults found after release
+1.2.1 (design review, rows 50 to 54):
 
 - A tracking step earlier is held to the period's excess over its least
   value, so that two tip windows never open less than the least period
@@ -37,28 +38,18 @@ release 1.2.1 (design review, rows 50 to 54):
   the soft-reset assertion through the clear arcs on the final database, in
   both modes at every corner (row 52).
 
-R43's `make signoff` gave
+R44's `make signoff SIGNOFF_ARGS=--record` gave
 
-    SIGNOFF FAIL srx_chip (not signed off): 27 passed; failed: clocks, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN srx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-and all 12 project checks passed. `clocks` failed on the port skew below,
-whose pending row was added while the run went on, and `record` on two
-figures of `runs/signoff.csv`, which still holds R39's (below). The design is **not signed off**. Three
-items stay open in `signoff/pending`:
-
-- the routing top-layer check, under a `tool:` row, since it counts the 40
-  port pins that the pad ring puts on the bond pads (TopMetal2), where no
-  wire runs; every routed signal segment is on Metal1 to Metal5 (`make
-  route-layers`);
-- the port skew in shift mode at the slow corner, 1.218 ns against 1.2: the
-  last flop of one scan chain is a report FIFO entry, whose clock passes two
-  gates and five buffer levels, 1.218 ns after the mean. The hold ECO's
-  first round sizes that tail's clock buffers up, which took 70 ps off, and a
-  tail on a shallower branch needs a new placement;
-- the record check: `runs/signoff.csv` was last written from R39's
-  databases, and R43 has two more exceptions (patch 30's, for the SPI
-  transfer flag) and 705 excepted endpoints against 605. `signoff run
-  --record` was not run on R43, nor `make signoff-release`.
+and all 12 project checks passed. The run wrote `runs/signoff.csv`, so its
+`record` check compared nothing. The
+design is **not signed off**: one item stays open in `signoff/pending`, the
+routing top-layer check, under a `tool:` row, since it counts the 40 port
+pins that the pad ring puts on the bond pads (TopMetal2), where no wire
+runs; every routed signal segment is on Metal1 to Metal5 (`make
+route-layers`). `make signoff-release` fails on that open row, as the
+release bars require (run record).
 
 The functional ECO of releases 1.2 and 1.2.1 (`functional_eco.mk`,
 `flow/eco_diff.py`, `flow/eco_apply.tcl`, `signoff/srx_chip_eco.toml` and
@@ -80,45 +71,51 @@ Also open:
 - the restart cases of the bench leave out DP_RESET, a nonzero RING_OFFSET
   and a `TIP_START` write during the 256-sample rest;
 - no build was made on another machine, so whether builds on different
-  machines agree is not known.
+  machines agree is not known;
+- in functional mode each `scan_out` pad follows its chain tail's value, so
+  the choice of tail moves pad power: sign-off's pad power fell from 9.47 mW
+  (R43) to 7.39 mW (R44) with the new tails, and in R44 only `scan_out[3]`
+  switches in sign-off's workload (0.14 mW). The chain-end swap picks by
+  clock arrival and distance only, and chain 2's new tail lies 538 um from
+  the old one.
 
 Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
 `v1.1` (R36) and commit 5b830fa (R24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R43 |
-| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.194 ns | R43 |
-| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.268, +2.899; +2.632, +3.740, +3.743 ns | R43 |
-| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.069, +0.044, +0.026 ns | R43 |
-| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | every other item within its bar; clk_core shift **1.218 ns, over** (a report FIFO chain tail, pending) | R43 |
-| Clock slew at typical | 150 ps | 109.5 ps | R43 |
-| Capacitance and slew against the cells' limits | none over | none over | R43 |
-| Sample throughput | 1000 per mille | 1000 | bench `workload`, R43 |
-| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R43 |
-| Core utilization | 52% | 53.5% placed (627,547 um2 of cells, 780,830 um2 of memories) | R43 |
+| Core clock | 8.68 ns (115.2 MHz) | 8.68 ns in every timing run | R44 |
+| Setup WNS, func, slow corner, 5% OCV, 260 ps uncertainty | 0 or better | +0.201 ns | R44 |
+| Setup WNS, func typical and fast; shift slow, typical, fast | 0 or better | +2.298, +2.915; +2.724, +3.740, +3.743 ns | R44 |
+| Hold WNS, func and shift, slow, typical, fast | 0 or better | +0.059, +0.044, +0.031 ns | R44 |
+| Port skew at the port registers, slow corner | 0.5 ns (clk_core, func); 1.2 ns (shift); 3 ns (clk_spi, func) | clk_core 0.018 ns (func), 0.604 ns (shift); clk_afe 0.291 ns (against 0.52); clk_spi 0.420 ns | R44 |
+| Clock slew at typical | 150 ps | 108.9 ps | R44 |
+| Capacitance and slew against the cells' limits | none over | none over | R44 |
+| Sample throughput | 1000 per mille | 1000 | bench `workload`, R44 |
+| Report latency after the last ring sample | 640 cycles | 463, from the AFE pin to `irq_n` | bench `workload`, R44 |
+| Core utilization | 52% | 53.5% placed (627,547 um2 of cells, 780,830 um2 of memories) | R44 (R43's placement) |
 | Largest square of the core with no logic cell | at most 300 um (floorplan target) | 240 um | R24 |
-| Flops behind clock gates | at least 85% | 97.5% (4,775 of 4,898) | R43 |
-| Cells | about 32,000 planned | 34,751 after synthesis, 45,014 after the hold ECO | R43 |
-| Idle standard-cell power against full load | at most 15% | 10.0% | R43 |
-| Locked standard-cell power against full load | at most 45% | 44.7% (8.860 of 19.834 mW) | R43 |
-| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.12% (1.45 mV), the worst rail | R43 |
-| Clock arrival of clk_core registers, slow corner | no bar | 5.15 ns, sign-off's clock latency figure | R43 |
-| Scan shift through the four chains, final netlist | passes | passes, 1,224, 1,224, 1,225 and 1,224 flops | R43 |
-| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items | R43 |
-| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R43 |
-| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | +0.959 ns (slow, func; hold +1.031 ns at fast); shift has no such path | R43 |
-| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R43 |
-| Detailed route | no violation | 0 violations, no antenna violation | R43 |
-| LVS | clean | clean | R43 |
-| DRC with density, on the finished GDS | clean | clean (0) over the kit's main rules, extra rules and density | R43 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R43 |
-| Line and branch coverage | 90% | 99.9% and 99.7% | R43 |
+| Flops behind clock gates | at least 85% | 97.5% (4,775 of 4,898) | R44 |
+| Cells | about 32,000 planned | 34,751 after synthesis, 45,025 after the hold ECO | R44 |
+| Idle standard-cell power against full load | at most 15% | 9.9% | R44 |
+| Locked standard-cell power against full load | at most 45% | 44.6% (8.847 of 19.825 mW) | R44 |
+| Static IR drop at full-load power, supply pads as sources | 1.6% | 0.12% (1.39 mV), the worst rail | R44 |
+| Clock arrival of clk_core registers, slow corner | no bar | 5.20 ns, sign-off's clock latency figure | R44 |
+| Scan shift through the four chains, final netlist | passes | passes, 1,224, 1,224, 1,225 and 1,224 flops | R44 |
+| BIST and every bench run on the final netlist (gatesim) | passes | passes, 24 of 24 items | R44 |
+| Equivalence of the final netlist with the resynthesised one | every register and output | passes | R44 |
+| Soft-reset assertion through clear arcs, both modes, every corner (`make reset-arcs`) | 0 or better | +0.936 ns (slow, func; hold +1.062 ns at fast); shift has no such path | R44 |
+| Shift-mode hold exceptions proven on the final netlist | every matched pin | passes, 3 exceptions | R44 |
+| Detailed route | no violation | 0 violations, no antenna violation | R44 |
+| LVS | clean | clean | R44 |
+| DRC with density, on the finished GDS | clean | clean (0) over the kit's main rules, extra rules and density (7,669 s) | R44 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | R44 |
+| Line and branch coverage | 90% | 99.9% and 99.7% | R44 |
 
 The run table and the records are in `runs/`, with the layout picture and
-the lane tile close-up of R43, `runs/signoff.csv` as last written from R39's
-databases (not written again from R43's, since `--record` was not run), and
-the per-unit power table of R36 in `runs/power_breakdown.rst`, which was not
+the lane tile close-up of R44, `runs/signoff.csv` as written from R44's
+databases by `make signoff SIGNOFF_ARGS=--record`, and the per-unit power
+table of R36 in `runs/power_breakdown.rst`, which was not
 made again.
 
 ## Building and testing
