@@ -165,3 +165,11 @@ was written, and gave
 ``record`` compared R44 with R39's file (28 exceptions against 26, 705
 excepted endpoints against 605, 23.145 mW against 25.273).
 
+Run again once the record was written, ``make signoff-release`` gave
+
+::
+
+    SIGNOFF FAIL srx_chip (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+with ``record`` passing all 17 items and ``clocks`` all 25. Only the routing
+top-layer item, open under its ``tool:`` row, fails the release bars.

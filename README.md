@@ -43,13 +43,13 @@ R44's `make signoff SIGNOFF_ARGS=--record` gave
     SIGNOFF OPEN srx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 and all 12 project checks passed. The run wrote `runs/signoff.csv`, so its
-`record` check compared nothing. The
-design is **not signed off**: one item stays open in `signoff/pending`, the
+`record` check compared nothing. The design is **not signed off**: one item stays open in `signoff/pending`, the
 routing top-layer check, under a `tool:` row, since it counts the 40 port
 pins that the pad ring puts on the bond pads (TopMetal2), where no wire
 runs; every routed signal segment is on Metal1 to Metal5 (`make
-route-layers`). `make signoff-release` fails on that open row, as the
-release bars require (run record).
+route-layers`). `make signoff-release`, run once the record was written,
+gave `SIGNOFF FAIL srx_chip (not signed off): 29 passed; failed: routing`:
+the release bars allow no open item, and `record` and `clocks` passed.
 
 The functional ECO of releases 1.2 and 1.2.1 (`functional_eco.mk`,
 `flow/eco_diff.py`, `flow/eco_apply.tcl`, `signoff/srx_chip_eco.toml` and
@@ -79,8 +79,8 @@ Also open:
   clock arrival and distance only, and chain 2's new tail lies 538 um from
   the old one.
 
-Releases 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.1` (R39), `v1.2` (R38),
-`v1.1` (R36) and commit 5b830fa (R24).
+Releases 1.2.2, 1.2.1, 1.2, 1.1 and 1.0 are the tags `v1.2.2` (R44), `v1.2.1`
+(R39), `v1.2` (R38), `v1.1` (R36) and commit 5b830fa (R24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -154,7 +154,9 @@ on the detector of release 1.1), the proof of the shift-mode hold exceptions
 (`make shift-exceptions`) and the soft-reset paths through the clear arcs
 (`make reset-arcs`). Once sign-off has ended, `make handoff-reports` adds
 its reports to the hand-off. The configuration runs the kit's extra DRC
-rules, which take most of the sign-off time. `NUM_CORES` is fixed at 8 in
+rules, which take most of the sign-off time. With `SIGNOFF_ARGS=--record`
+the sign-off run also writes its figures to `runs/signoff.csv`, which is then
+committed. `NUM_CORES` is fixed at 8 in
 the Makefile, not taken from the environment, because results repeat only
 at one thread count.
 
